@@ -423,9 +423,11 @@ with bit 31 set, and ``EVENT.mbist_done`` is set. Bit ``4 s + b`` is bank
 6. Resets
 =========
 
-Each domain has its own reset. A reset asserts asynchronously at the pin
-and is released through a synchronizer in its domain. The minimum length
-of each reset, in cycles of both clocks, is given in the specification.
+Each domain has its own reset, which is sampled through a synchronizer in
+its domain, so its clock must run while the reset is asserted. Assertion
+and release both take effect two to three cycles after the pin changes.
+The minimum length of each reset, in cycles of both clocks, is given in
+the specification.
 
 ======================  ================================================================
 Reset                   Outcome

@@ -4,11 +4,11 @@
 
 module fakeram7_128x64 (
   output reg  [63:0] rd_out,
-  input  wire [6:0]   addr_in,
-  input  wire         we_in,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
   input  wire [63:0] wd_in,
-  input  wire         clk,
-  input  wire         ce_in
+  input  wire        clk,
+  input  wire        ce_in
 );
 
   reg [63:0] mem [0:127];
@@ -32,8 +32,7 @@ module fakeram7_128x64 (
         end
       end
     end
-    if ($value$plusargs("sram_fault_bit=%d", fault_bit)) begin
-    end
+    void'($value$plusargs("sram_fault_bit=%d", fault_bit));
   end
 
   // write, or read with the old contents

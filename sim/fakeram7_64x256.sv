@@ -32,8 +32,7 @@ module fakeram7_64x256 (
         end
       end
     end
-    if ($value$plusargs("sram_fault_bit=%d", fault_bit)) begin
-    end
+    void'($value$plusargs("sram_fault_bit=%d", fault_bit));
   end
 
   // write, or read with the old contents

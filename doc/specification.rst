@@ -1,0 +1,713 @@
+..
+   ==========================================================================
+   specification.rst -- design, floorplan and clocking of Mealhada-RSE
+   ==========================================================================
+
+==================================
+Mealhada-RSE Design Specification
+==================================
+
+Mealhada-RSE is the Reed-Solomon erasure engine of a storage DPU. It
+encodes and rebuilds stripes of up to 512 strips, of which up to 8 are
+parity, over GF(2^16) built as GF((2^8)^2) with a Cauchy parity-check
+matrix. Strips arrive as 4 KB tiles of 64 words of 512 bits, one word per
+cycle at 1.067 GHz, and every word is split into four 128-bit column
+slices that are processed by four copies of one hardened partition. What
+is seen at the ports and registers is defined in the Mealhada-RSE
+Interface Specification, which this document cites by section.
+
+1. Design
+=========
+
+1.1 Levels
+----------
+
+The design has two levels, which keep these names in every file, limits
+file and report. The cell counts are planning estimates.
+
+==========  =========  ====================  ==================  =======================
+Level       Module     Instances             Planned cells       SRAMs
+==========  =========  ====================  ==================  =======================
+Top         rs_engine  1                     17,000 (own logic)  8 x fakeram7_128x64
+Slice       rs_slice   4 (u_slice0 to 3)     24,000              4 x fakeram7_64x256
+==========  =========  ====================  ==================  =======================
+
+The placed design holds about 113,000 cells (4 x 24,000 + 17,000) and 24
+SRAMs, of which 41,000 cells are unique logic.
+
+1.2 Data flow
+-------------
+
+Normal operation is a pass. The sequencer takes a pass descriptor from the
+queue and the ingress accepts the pass's data tiles. The strip index of
+each tile selects one matrix column, and the coefficient broadcast sends
+the ``ROWS`` coefficients of that column to all four slices before the
+tile's first word reaches the multipliers. Each slice multiplies its 8
+symbols by the ``ROWS`` coefficients and adds the products to the
+accumulators of the same word address. After the last tile of the pass the
+accumulators hold up to ``ROWS`` output tiles, which leave on the egress
+one after the other (section 3.3).
+
+The matrix is loaded in band on the input stream. For decoding, the
+solver reduces the loaded parity-check matrix by Gauss-Jordan elimination
+before the decode passes start. The units of the design are listed in the
+following table.
+
+==================  =====  ======================================================
+Unit                Level  Function
+==================  =====  ======================================================
+rs_ingress          top    input registers at the pins, skid buffer, framing,
+                           delay line, repeater stage toward the slices
+rs_egress           top    repeater stage from the slices, output registers
+rs_coef_broadcast   top    coefficient fetch, read-ahead buffer, row selection,
+                           broadcast register to the slices
+rs_sequencer        top    descriptor dispatch, passes, drains, solve control,
+                           matrix state, MBIST start rules, events
+rs_solver           top    eight matrix banks, bank arbiter, elimination, GF
+                           inverter, pivot broadcast, MBIST of the matrix banks
+rs_host_port        top    APB register file, descriptor FIFO, every crossing
+                           between apb_pclk and core_clk
+rs_slice            slice  8 lanes x ``ROWS`` rows of multiply-accumulate, four
+                           accumulator banks, location map, MBIST of its banks
+==================  =====  ======================================================
+
+SRAMs, clock gates and synchronizers are instantiated through the wrappers
+rs_sram_64x256, rs_sram_128x64, rs_clock_gate and rs_sync.
+
+1.3 Sizing rule
+---------------
+
+``ROWS`` is the number of accumulator rows per pass, and so the number of
+outputs per pass. It is planned at 4 and may be set to 3 once the first
+synthesis gives the area. A value above 4 does not fit, because one
+address of a bank pair holds 512 bits, which is exactly four 128-bit rows
+of a slice. The requirement's range of 3 to 6 is cut to 3 and 4 by that
+geometry. ``ROWS`` is a default parameter of rs_slice and rs_engine and is
+never overridden at an instance.
+
+The measured cell counts will be entered in the following table from the
+first synthesis, which also sets the floorplan sizes of section 8.
+
+==============  =============  =================  ==============  ===========
+Level           Planned cells  Synthesized cells  Cell area um2   Flip-flops
+==============  =============  =================  ==============  ===========
+rs_slice        24,000         to be filled       to be filled    to be filled
+rs_engine own   17,000         to be filled       to be filled    to be filled
+Placed total    113,000        to be filled       to be filled    to be filled
+==============  =============  =================  ==============  ===========
+
+2. Arithmetic
+=============
+
+2.1 Field
+---------
+
+The base field GF(2^8) uses the polynomial x^8 + x^4 + x^3 + x^2 + 1
+(0x11D), for which x is primitive. Symbols are elements ``a1 y + a0`` of
+GF((2^8)^2), where ``y`` is a root of y^2 + y + 0x20. The constant 0x20 is
+the smallest for which that polynomial has no root in GF(2^8). Field
+layout and the product formula are given in the interface specification,
+section 1.1.
+
+A product takes three GF(2^8) multipliers and a multiplication by the
+constant 0x20 (rs_gf16_mul). The inverse goes through the norm
+``N = a0 (a0 + a1) + 0x20 a1^2``, which lies in GF(2^8), so
+``1 / (a1 y + a0) = (a1 y + a0 + a1) / N`` and one GF(2^8) inverter serves
+(rs_gf16_inv).
+
+2.2 Code and matrix
+-------------------
+
+The code is systematic. A stripe of ``k`` data strips (indices 0 to k-1)
+and ``m`` parity strips (indices k to k+m-1) satisfies ``H c = 0`` for each
+symbol position, with the parity-check matrix ``H = [C | I]`` of the
+interface specification, section 1.3. The Cauchy part is
+``C[i][j] = 1 / (x_i + y_j)`` with ``x_i = i`` and ``y_j = 8 + j``. The
+sets {0 to 7} and {8 to 511} are disjoint, so every ``x_i + y_j`` is
+nonzero and every square submatrix of ``C`` is nonsingular. Any ``e``
+erasures with ``e <= m`` therefore leave a solvable system, and the code
+is MDS for every ``k + m <= 512``.
+
+An encode pass uses ``row(o) = first + o`` and yields parity strip
+``k + first + o``, since row ``i`` of ``H`` gives
+``c[k+i] = sum over j of C[i][j] c[j]``.
+
+2.3 Elimination and pivot map
+-----------------------------
+
+Step ``t`` of a solve eliminates column ``E_t`` in the order of the
+interface specification, section 1.3. Its pivot is the lowest-numbered row
+that has not been a pivot and has a nonzero symbol in that column, and the
+row is recorded as ``pivot(t)``. After the last step, row ``pivot(t)``
+holds a unit in column ``E_t`` and zeros in the other erased columns, so
+it expresses ``E_t`` as a sum over the surviving strips. Output ``o`` of a
+decode pass therefore reads row ``pivot(first + o)``, and its strip index
+is ``E_(first + o)``.
+
+The pivot row is not in general ``t``. With ``H = [C | I]`` of a 10+8 code
+and erased strips 3 and 16 (data strip 3 and the seventh parity strip),
+step 0 pivots row 0 and step 1 finds column 16 still a unit in row 6, so
+``pivot = (0, 6)``. Reading row 1 for output 1 would return a check
+equation instead of strip 16. A repeated erased strip finds only used rows
+in its column, so the solve aborts.
+
+3. Slice
+========
+
+3.1 Pipeline
+------------
+
+The slice takes a word at its ports from the top's repeater registers and
+writes the new sums three cycles later. The stages are listed in the
+following table, where ``c`` is the cycle in which the word is at the
+slice ports.
+
+=====  =======  ============================================================
+Stage  Cycle    Work
+=====  =======  ============================================================
+S0     c        bank read issued to the pair that the location map names
+S1     c + 1    word and coefficients registered, 8 x ``ROWS`` products
+S2     c + 2    products and read data registered, partial sums added
+S3     c + 3    sums registered and written to the free pair
+=====  =======  ============================================================
+
+A drain read presented at the slice ports in cycle ``c`` gives its word at
+``out_data`` in cycle ``c + 3``. If placed timing calls for a two-stage
+multiplier, the slice gains one stage and the top's ingress delay line
+grows by one, so ``L`` (section 3.4) grows by at most two cycles.
+
+3.2 Bank scheduling
+-------------------
+
+The four 64x256 single-port banks form pair A (banks 0 and 1) and pair B
+(banks 2 and 3). Rows 0 and 1 sit in banks 0 and 2, rows 2 and 3 in banks
+1 and 3, each row at bits ``[128 (r mod 2) + 127 : 128 (r mod 2)]`` of its
+bank word. Every word address has a slot in both pairs.
+
+In every cycle a tile reads the partial sums of one word from the pair
+that holds them and writes the new sums of an earlier word to the other
+pair, so every bank is accessed in every cycle. The write trails the read
+by three cycles, and at a tile boundary the last three words of one tile
+are written while the next tile reads its first three words, which may
+sit in the same pair. The pair written is therefore chosen at the write
+as the one not read in that cycle, and a 64-bit location map in each
+slice records which pair holds each word. When nothing is read in that
+cycle, the write goes to the pair that does not hold the word's old sums.
+The first tile of a pass reads nothing and writes products only. The map
+is cleared to pair A by the core reset. With this rule every bank takes
+at most one access per cycle, and tiles take 64 cycles.
+
+3.3 Drain
+---------
+
+The drain rule below is built in this first implementation. It is a
+change of the planned architecture and awaits the same design review that
+the plan had.
+
+After the last tile of a pass, the pass drains. Outputs 0 to ``q - 1``
+are read from the banks one after the other, one 64-word tile each in
+ascending word order, while ``s_axis_tready`` is held low. A drain read
+takes the word from the pair that the location map names. The next pass
+starts after the last output word has been taken (interface specification,
+section 4.2). Back-pressure on ``m_axis_tready`` stops the drain reads and
+holds the ingress, so no output can be overwritten and no waiting rows
+have to be tracked across passes.
+
+A pass of ``k`` tiles and ``q`` outputs therefore takes ``64 k + 64 q + L``
+cycles, where the planned drain took ``64 k + 128`` for four outputs.
+Tiles still take 64 cycles, and ``words_per_cycle`` is recorded from the
+sustained run without a target. The cost is compared in the following
+table for ``L = 14``.
+
+==================================  =======  ========  ===========  ===========
+Pass                                Planned  As built  Planned      As built
+                                    cycles   cycles    words/cycle  words/cycle
+==================================  =======  ========  ===========  ===========
+10 tiles, 4 outputs                 768      910       0.83         0.70
+1 tile, 4 outputs                   192      334       0.33         0.19
+504 tiles, 4 outputs                32,384   32,526    0.996        0.992
+10 tiles, 3 outputs at ROWS = 3     640      846       1.00         0.76
+==================================  =======  ========  ===========  ===========
+
+The planned drain sent row 0 straight from the final tile, read row 1
+during the first tile of the next pass, which reads no partial sums, and
+carried the third row in the free quarter of the written pair at
+``ROWS = 3``. None of this is built, and it remains an open item.
+
+3.4 Pass latency
+----------------
+
+``L`` counts the cycles that a pass takes beyond its input and output
+words, from its first input word to its last output word. The planned
+path of the last input word to the first output word is listed below.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+input register at the pins                      1
+delay line, as deep as the coefficient fetch    4
+repeater register toward the slice              1
+slice S0 to S3, last write                      3
+first drain read at the slice ports             1
+slice drain latency                             3
+repeater register from the slice                1
+output register at the pins                     1
+==============================================  ======
+
+The first output word thus leaves 15 cycles after the last input word,
+which gives ``L = 14``. ``L`` must not exceed 24 cycles in any build. The
+next pass can take its first word in the cycle after the last output word
+of a pass is taken.
+
+4. Top-level units
+==================
+
+4.1 Ingress and egress
+----------------------
+
+The input and output registers stand next to the south pins. The ingress
+adds a skid buffer behind the registered ``s_axis_tready`` to absorb the
+words in flight, frames the stream by counting words (interface
+specification, section 3.4), delays the data as long as the coefficient
+fetch takes, and adds one repeater stage toward each slice. Slice ``s``
+takes bytes ``16 s`` to ``16 s + 15`` of the word. The egress gathers the
+four 128-bit drain words through one repeater stage and drives
+``m_axis_*`` from registers. Drain reads are issued only when the egress
+has room for their words.
+
+4.2 Coefficient broadcast and read-ahead window
+-----------------------------------------------
+
+At the first word of a tile the broadcast reads the tile's column from all
+eight matrix banks in one access (``COEF_LATENCY`` = 2 cycles), selects the
+``ROWS`` rows of the pass by ``row(o)``, and registers them toward the
+slices for the 64 words of the tile.
+
+A release pass reads the coefficients of its window into a buffer at its
+start. The window is the 40 highest strip indices that the pass streams,
+counted down from ``span`` and leaving out the erased strips of a decode
+pass, and the buffer holds 40 x 4 x 16 = 2,560 bits. The window opens once
+the buffer is full and at most 40 tiles remain, and from then on the banks
+are free for the next matrix load and solve. The window's strips, its
+opening and the first tile boundary at which the host may send the next
+matrix are defined in the interface specification, section 4.6.
+
+For a 504+8 encode that streams strips 0 to 503 with ``span = 503``, the
+window holds strips 464 to 503 and the next matrix may follow tile 464.
+From that boundary the load and the remaining 39 tiles stream for
+128 + 2,496 = 2,624 cycles. The load and an 8-erasure solve take 2,304
+cycles (section 4.4), so the solve ends 320 cycles before the last tile.
+
+4.3 Sequencer and jobs
+----------------------
+
+The descriptors, their fields and their validity rules are given in the
+interface specification, section 4.1. A pass starts and drains as
+section 4.2 there states, a matrix load is accepted or dropped as in
+section 4.3, and a solve waits and runs as in section 4.4. The matrix
+state and the discarded pass, which accepts and drops its tiles so that an
+invalid matrix can never block the stream, are defined in section 4.5.
+APB bank writes are refused while a load, a solve or a pass uses the banks
+(section 5.4), so the solver makes every access that the arbiter grants.
+
+Bank access priority is coefficient read, then matrix load, then solver,
+then APB. While the solver runs, it leaves the banks to APB in one cycle
+of every 64.
+
+4.4 Solver
+----------
+
+Bank ``r`` (rs_matrix_bank, eight copies) holds matrix row ``r`` as 128
+words of 64 bits, 4 symbols per word. A step reads the word of column
+``E_t`` in every bank, picks the pivot row, and inverts the pivot symbol
+in the one GF inverter. It then streams the pivot row through two
+normalizing multipliers into the 32-bit pivot register in the centre of
+the solver, 2 symbols per cycle. That register drives the broadcast
+registers of all eight banks in one cycle, with repeaters only. Each bank
+alternates reading and writing its words and runs 2 multiply-accumulates
+per cycle (``row + factor x pivot``), so a word of 4 symbols takes 2
+cycles. The path from the pivot-row read to the updated word written in
+every bank takes at most 8 cycles.
+
+The solve time is derived in the following table.
+
+================================================================  =========
+Item                                                              Cycles
+================================================================  =========
+matrix load, 128 words with no gaps                               128
+one step, 128 words x 2 cycles                                    256
+one step, pivot search, inversion, pipeline fill and APB slots    12 to 16
+one step, budget                                                  272
+eight steps                                                       2,176
+8-erasure solve from its first matrix word                        2,304
+target                                                            2,500
+================================================================  =========
+
+A step of at most 272 cycles keeps every solve within ``270 e + 16``
+cycles for ``e`` up to 8 (interface specification, section 4.4). With
+12 cycles per step the solve takes 2,272 cycles. The margin to the target
+is 196 cycles (7.8%).
+
+5. Clocks and modes
+===================
+
+5.1 Clocks
+----------
+
+One 64-bit LPDDR5X-8533 interface feeds each engine with 68.3 GB/s. One
+64-byte word per cycle takes 68.3 GB/s / 64 B = 1.067 GHz, so the core
+period is 0.937 ns. The clocks are listed in the following table.
+
+==========  ==========  ===========  =====  =======================================
+Clock       Port        func         shift  Domain
+==========  ==========  ===========  =====  =======================================
+core_clk    core_clk    0.937 ns     10 ns  datapath, solver, sequencer, MBIST
+apb_clk     apb_pclk    10 ns        10 ns  APB register file
+==========  ==========  ===========  =====  =======================================
+
+apb_clk is asynchronous to core_clk. In scan shift both clock pins carry
+the 100 MHz test clock of the chip's test controller, so the block has no
+clock multiplexer. The two clocks are asynchronous in both modes, since no
+scan chain crosses between them. Uncertainty is 28 ps for setup and 8 ps
+for hold in both modes.
+
+5.2 Modes and corners
+---------------------
+
+The modes are func (``scan_en`` = 0) and shift (``scan_en`` = 1). Setup is
+closed at SS (0.63 V, 100 C) with 5% OCV. Hold is closed at SS and at FF
+(0.77 V, 0 C).
+
+5.3 Clock structure
+-------------------
+
+The clock trees are to be built. The plan is as follows.
+
+* core_clk enters on the north edge at the spine. Its trunk runs down the
+  spine to the stream registers at the south end, with branches to the
+  solver, the sequencer and the four slice clock pins on the spine-facing
+  edges.
+* Each slice builds its own tree from its clock pin. Its insertion delay is
+  carried in the slice's Liberty, and the top tree balances its repeater
+  registers against the slices' port registers, because those paths cross
+  the boundary in one cycle.
+* The stream registers at the pins get a short branch, since their clock
+  latency counts against the 579 ps left to the output paths
+  (section 10.1).
+* Clock gates (rs_clock_gate) stand next to the register groups they gate.
+  Clock buffers are spread out and kept off the densest XOR rows where
+  possible, because buffers bunched over the GF arrays deepen the IR drop.
+* apb_pclk has its own small tree at the north end of the spine.
+
+If the constraints limit the slew on clock paths, the slew is measured on
+the final layout at every clock-tree pin in each corner and mode, and the
+tree is built to meet the limit at the slow corner.
+
+6. Resets
+=========
+
+Each domain has its own reset. Every flip-flop is a scan flip-flop with a
+synchronous reset, because the kit has no scan flip-flop with an
+asynchronous one. The reset pin may change at any time and is sampled by
+a two-flop synchronizer (rs_reset_sync) in its own domain, so assertion
+and release both reach the logic two or three rising edges of that clock
+after the pin changes. The domain's clock must therefore run while its
+reset is low. No port accepts a transfer while the logic behind it is in
+reset. The outcome of each reset at the ports is given in the interface
+specification, section 6.
+
+6.1 Queue flush
+---------------
+
+A reset of either domain empties the descriptor FIFO on both sides and
+leaves the other domain running. The side that enters reset sends a flush
+request through a synchronizer, which forces the other side's flags empty
+(core side) or full (APB side). The other side clears its pointer and
+acknowledges through a synchronizer, and neither pointer moves before the
+acknowledge. ``STATUS.core_reset`` is high until the handshake has
+completed.
+
+6.2 Minimum reset lengths
+-------------------------
+
+The minimum length of each reset, alone and together, in cycles of both
+clocks, is to be entered here from the derivation of the crossing logic.
+It must cover the synchronizer, the flush round trip of section 6.1 and
+every pipeline and handshake that the reset clears.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Full scan is used, with scan flip-flops throughout and clock gates opened
+by ``scan_en`` on their test enable. Each domain has its own chains, and
+no chain crosses domains. The top has 10 chains, which are listed in the
+following table. The chain lengths will be entered from scan insertion.
+
+=======  ==============================================  ============
+Chain    Content                                         Length
+=======  ==============================================  ============
+0 to 7   chain ``2 s + c`` runs through chain ``c`` of   to be filled
+         u_slice\ ``s``
+8        core_clk flip-flops of the top                  to be filled
+9        apb_pclk flip-flops                             to be filled
+=======  ==============================================  ============
+
+Each slice has two chains on its ``scan_in`` and ``scan_out`` ports.
+
+7.2 MBIST
+---------
+
+Memory BIST covers all 24 SRAMs with March C- (up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0), which takes 10 cycles per address. Each
+slice tests its four banks in parallel in 640 cycles, and the solver's
+engine tests the eight matrix banks in parallel in 1,280 cycles, at the
+same time as the slices. A test therefore lasts about 1,300 core cycles.
+The start rules, the result layout and the state left behind are those of
+the interface specification, section 5.6. The MBIST logic is kept in the
+final netlist and is simulated there.
+
+8. Floorplan
+============
+
+The sizes below are derived from the plan's cell estimates and the SRAM
+abstracts, with a 2 um halo around every SRAM. The slice and top sizes
+will be set from the first synthesis.
+
+8.1 Top
+-------
+
+The top is a rectangle of about 375 x 250 um (3:2, long side south). The
+slices sit at the corners, u_slice0 south-west, u_slice1 north-west,
+u_slice2 north-east and u_slice3 south-east, so that the byte order of the
+south pins runs through them. The east slices are mirrored (FN), so the
+wide ports of all four face the spine. The outline is derived in the
+following table.
+
+=====================================  ===============================  ========
+Item                                   Derivation                       Size um
+=====================================  ===============================  ========
+width                                  3 + 140 + 89 + 140 + 3           375
+height                                 3 + 116 + 12 + 116 + 3           250
+spine between the slice columns        south pins, below                89
+channel between north and south slice  limit 12 um                      12
+core margin at each edge                                                3
+=====================================  ===============================  ========
+
+The spine width is set by the 1,062 stream pins on the south edge, which
+are centred on the spine on two vertical layers, M5 and M7. At one pin on
+every third track (144 nm on M5, 192 nm on M7) the two layers take 12.2
+pins per um, so the pins need 87.4 um. Slices 0 and 3 connect sideways
+near the south edge, and slices 1 and 2 through the spine.
+
+The spine holds, from south to north, the stream registers and skid
+buffer, the eight matrix banks in two columns of four facing the solver in
+the centre, the sequencer and coefficient broadcast, and the APB register
+file and MBIST controller. A bank column is 20.7 um wide and 102.4 um tall
+with halos, and the columns stand 30 um apart, which leaves 17.6 um of the
+spine beside them. The spine's 21,700 um2 less 4,240 um2 of banks and
+halos give about 17,500 um2 for about 2,100 um2 of top cells, so the top is
+limited by pins and wires, not by cell area.
+
+The pivot broadcast runs from the pivot register in the centre to the
+broadcast registers at the banks' pins. The farthest bank is 1.5 bank
+pitches (38.4 um) from the centre vertically and 15 um horizontally, so
+the span is about 54 um, within the 60 um planned for a one-cycle
+broadcast with repeaters only. The span will be measured at placement.
+
+8.2 Slice
+---------
+
+A slice is about 140 x 116 um, near-square at 48% standard-cell
+utilization (standard cells over the core less SRAM footprints and halos),
+because the GF arrays are XOR-dense. Its cell area is derived in the
+following table.
+
+===============================================  ===========
+Item                                             Area um2
+===============================================  ===========
+outline 140 x 116                                16,240
+four 64x256 SRAMs with 2 um halos (37.3 x 50.8)  7,570
+area for standard cells                          8,670
+cells at 48%                                     4,160
+synthesis estimate                               2,950
+hold buffers on about 1,050 SRAM inputs          about 150
+margin for location logic, repair and growth     about 1,060
+===============================================  ===========
+
+The hold buffers are needed at FF because of the SRAMs' 50 ps hold time,
+and they count in the cell budget. A 128 x 108 um slice would leave only
+3,000 um2 for cells, which is too little.
+
+The slice is split into two halves of 58 um. In each half the pair-A bank
+and the pair-B bank of the same rows face each other across the
+multiply-accumulate array of those rows, pins inward. The register column
+for the ports stands on the spine side, and the port wires cross the
+spine-side banks on M6. The banks block M1 to M4 and M5 is vertical, so
+M6 carries about 300 port wires of a half over the bank's 46.8 um, on
+about 690 free tracks. M6 grid reinforcement stays out of that band.
+
+8.3 Layers and power grid
+-------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. Each slice has M1 and M2 rails and M5 and M6 straps, and its M6
+straps are its supply pins. The top adds M7 straps over the slices, M8 and
+M9 straps, and bumps on a 50 um pitch with VDD and VSS alternating.
+
+9. Power
+========
+
+9.1 IR-drop budget
+------------------
+
+Static IR drop is limited to 3% per rail at 1.25 times power-virus power,
+for each slice alone and for the top with the slices in place. The drops
+of the two levels add, so the limit is shared as 1.0% inside a slice and
+2.0% in the top. Static drop scales with current, and the limits read at
+1.0 times power are given in the following table.
+
+======  ================  ================  ========================
+Level   Share at 1.25 x   Limit at 1.0 x    At 0.7 V nominal
+======  ================  ================  ========================
+slice   1.0%              0.8%              5.6 mV
+top     2.0%              1.6%              11.2 mV
+======  ================  ================  ========================
+
+9.2 SRAM power
+--------------
+
+Each 64x256 bank counts 1.8 mW and each 128x64 bank 0.7 mW, which gives
+28.8 mW for the 16 accumulator banks and 5.6 mW for the 8 matrix banks.
+The kit's SRAM Liberty carries internal power of its own (about 4.8 mW and
+3.5 mW). If the power report counts it on top of these figures, the power
+and IR runs use a view of that Liberty built without power groups, and the
+report must show exactly 1.8 mW and 0.7 mW per instance. The design then
+draws about 92 mW at the virus load, or 164 mA at 1.25 times power from
+0.7 V.
+
+9.3 Power virus
+---------------
+
+The sustained workload of the testbench is also the power virus. It
+streams random symbols and coefficients through every lane and row, with
+every SRAM accessed in every cycle, and runs an 8-erasure elimination
+inside the read-ahead window of a release pass. Elimination runs only
+about 2,150 cycles of a 504-tile pass (6.6%), so an average over the run
+would leave out most of the solver's power. The bench therefore prints
+``virus_start_ns`` and ``virus_end_ns`` around an interval in which
+elimination runs continuously while tiles stream with all lanes, rows and
+SRAMs active. Power activity is taken over that interval only, and the
+throughput figures of section 11 over the whole run.
+
+10. Port budgets
+================
+
+10.1 Top
+--------
+
+The router abuts the stream ports, so each stream port gets 330 ps of the
+cycle outside the block. The top's budgets are listed in the following
+table.
+
+==============  ========  ============  ============  ==================
+Ports           Clock     Input delay   Output delay  Left in the block
+==============  ========  ============  ============  ==================
+s_axis_*        core_clk  330 ps        330 ps        579 ps
+m_axis_*        core_clk  330 ps        330 ps        579 ps
+apb_*           apb_clk   5 ns          5 ns          4.97 ns
+scan_*          shift     5 ns          5 ns          4.97 ns
+==============  ========  ============  ============  ==================
+
+The time left in the block is the period less the external delay and the
+28 ps setup uncertainty. It covers the clock latency of the port register,
+its clock-to-output or setup time, and the wire to the pin. core_rst_n
+and apb_presetn, which pass through reset synchronizers, are constrained
+at half the period of their clock.
+
+10.2 Slice
+----------
+
+The slice ports are registered on both sides of the boundary, in the
+top's repeater stage and in the slice. The 909 ps of a core cycle less
+uncertainty is shared between the top's register and wire and the path
+inside the slice. The path from ``coef_addr`` and ``in_valid`` goes through
+the location-map lookup to the bank address pins within S0, so the slice
+needs the larger share. The constraints derivation gives the split in the
+following table, which is still to be confirmed against the top's placed
+timing.
+
+====================================  =====  ==========  ===========  ==============
+Ports                                 Mode   Input       Output       Left in slice
+                                             delay       delay
+====================================  =====  ==========  ===========  ==============
+in_*, coef_*, bist_start, core_rst_n  func   375 ps      --           534 ps
+out_*, bist_busy, bist_fail           func   --          375 ps       534 ps
+every data and scan port              shift  6,000 ps    6,000 ps     3,972 ps
+====================================  =====  ==========  ===========  ==============
+
+The top's 375 ps covers its register's clock-to-output (about 60 ps), the
+repeated wire to the slice pin (up to 150 ps), the clock latency
+difference between the levels (up to 30 ps) and 135 ps for derating and
+placement. In shift the top's 5 ns outside its pins and up to 1 ns of
+route to the slice are given to the slice ports.
+
+11. Figures
+===========
+
+The testbench prints the following figures as ``FIGURE`` lines from the
+sustained workload, which streams 504+8 decode stripes with a new 8-erasure pattern each. A
+stripe is a matrix load in the window of the previous stripe, a solve of
+8 erased strips and two decode passes of 504 tiles with 4 outputs each,
+the second with ``release`` set.
+
+================  =====================================================  ===========================
+Figure            Meaning                                                Target
+================  =====================================================  ===========================
+tile_cycles       mean cycles per tile within the passes                 at most 64
+solve_cycles      cycles of the longest 8-erasure solve over 512         at most 2,500
+                  columns, from its first matrix word to its last write
+words_per_cycle   data and matrix words accepted over all cycles,        recorded
+                  drains included
+================  =====================================================  ===========================
+
+With ``L = 14`` and no gaps, a stripe takes 128 + 2 x 32,526 = 65,180
+cycles for 64,640 words, so ``words_per_cycle`` is 0.992 after the first
+stripe. The reference model (model/rs_model.py) gives the figures for any
+sequence of loads, solves and passes.
+
+12. Sizes and margins
+=====================
+
+The main sizes and their margins are summarized in the following table.
+
+====================================  ===================  ===========  ===========
+Quantity                              Basis                Planned      Margin
+====================================  ===================  ===========  ===========
+core period                           68.3 GB/s / 64 B     0.937 ns     --
+8-erasure solve                       section 4.4          2,304        196 cycles
+load and solve within the window      section 4.2          2,304        320 cycles
+read-ahead buffer                     40 x 4 x 16 bits     2,560 bits   --
+slice cell area at 48%                section 8.2          4,160 um2    1,060 um2
+spine width                           section 8.1          89 um        1.6 um
+pivot broadcast span                  section 8.1          54 um        6 um
+stream port budget in the block       section 10.1         579 ps       --
+IR drop, slice and top at 1.0 x       section 9.1          0.8%, 1.6%   --
+====================================  ===================  ===========  ===========
+
+13. Open items
+==============
+
+The following items are open.
+
+* The planned drain overlap (section 3.3) is not built, and the drain
+  rule as built awaits design review.
+* The cell counts of section 1.3 and the chain lengths of section 7.1 are
+  to be filled, and the slice budgets of section 10.2 are to be
+  confirmed.
+* The floorplan sizes of section 8 are to be set from the first
+  synthesis, and the pivot broadcast span is to be measured at placement.
+* The minimum reset lengths of section 6.2 are to be entered.
+* The clock trees of section 5.3 are to be built.
