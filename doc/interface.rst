@@ -268,9 +268,11 @@ progress, and the banks are free (no pass running, or a release pass
 running with its window open). It then runs the ``e`` elimination steps.
 While a solve waits or runs, passes behind it in the queue do not start.
 
-A solve of ``e`` steps takes at most ``270 e + 16`` cycles. An 8-erasure
-solve finishes within 2,500 cycles of the first word of its matrix load,
-when the load is streamed with no gaps.
+A solve of ``e`` steps takes at most ``262 e + 24`` cycles when nothing
+else uses the banks. Each coefficient read or APB bank access made while
+it runs adds 3 cycles. An 8-erasure solve finishes within 2,500 cycles of
+the first word of its matrix load when the load is streamed with no gaps,
+also with an APB bank read in every slot.
 
 A solve that finds no pivot aborts, sets ``EVENT.err_solve`` and leaves
 the matrix invalid. A write of 1 to ``CTRL.solve_abort`` aborts a solve

@@ -329,24 +329,34 @@ per cycle (``row + factor x pivot``), so a word of 4 symbols takes 2
 cycles. The path from the pivot-row read to the updated word written in
 every bank takes at most 8 cycles.
 
-The solve time is derived in the following table.
+The search for the next pivot and its inversion run while the current
+step sweeps the banks. Each sweep starts at the word that holds the next
+erased column, and the updated symbols of that column are taken from the
+sweep's first write. A solve opens with a one-word sweep that picks up
+column ``E_0``. The inverter has two pipeline registers, so its result is
+taken in the third cycle after its input is loaded. A coefficient read or
+APB access during a solve stops the sweep, and the sweep re-reads what that
+access overwrote, which costs 3 cycles.
+
+The solve time is given in the following table, as measured in the
+solver's unit simulation.
 
 ================================================================  =========
 Item                                                              Cycles
 ================================================================  =========
 matrix load, 128 words with no gaps                               128
-one step, 128 words x 2 cycles                                    256
-one step, pivot search, inversion, pipeline fill and APB slots    12 to 16
-one step, budget                                                  272
-eight steps                                                       2,176
-8-erasure solve from its first matrix word                        2,304
+opening sweep and first step (e = 1)                              280
+one further step                                                  258 to 262
+8-erasure solve                                                   2,086
+8-erasure solve from its first matrix word                        2,214
+APB read in every slot during the solve, added                    about 100
 target                                                            2,500
 ================================================================  =========
 
-A step of at most 272 cycles keeps every solve within ``270 e + 16``
-cycles for ``e`` up to 8 (interface specification, section 4.4). With
-12 cycles per step the solve takes 2,272 cycles. The margin to the target
-is 196 cycles (7.8%).
+A solve of ``e`` steps therefore stays within ``262 e + 24`` cycles with
+no other bank traffic (interface specification, section 4.4). The margin
+of the 8-erasure solve to the target is 286 cycles (11%), or about 186
+cycles with APB reads in every slot.
 
 5. Clocks and modes
 ===================
