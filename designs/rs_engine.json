@@ -1,0 +1,102 @@
+{
+  "top": "rs_engine",
+  "files": [
+    "rtl/rs_apb_regs.v",
+    "rtl/rs_cdc_bank.v",
+    "rtl/rs_cdc_event.v",
+    "rtl/rs_cdc_flush.v",
+    "rtl/rs_cdc_pulse.v",
+    "rtl/rs_clock_gate.v",
+    "rtl/rs_coef_broadcast.v",
+    "rtl/rs_coef_buffer.v",
+    "rtl/rs_desc_fifo.v",
+    "rtl/rs_egress.v",
+    "rtl/rs_engine.v",
+    "rtl/rs_gf16_inv.v",
+    "rtl/rs_gf16_mul.v",
+    "rtl/rs_gf8_mul.v",
+    "rtl/rs_gf8_square.v",
+    "rtl/rs_host_port.v",
+    "rtl/rs_ingress.v",
+    "rtl/rs_matrix_bank.v",
+    "rtl/rs_mbist.v",
+    "rtl/rs_reset_sync.v",
+    "rtl/rs_sequencer.v",
+    "rtl/rs_slice.v",
+    "rtl/rs_slice_location.v",
+    "rtl/rs_solver.v",
+    "rtl/rs_sram_128x64.v",
+    "rtl/rs_sram_64x256.v",
+    "rtl/rs_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rs_engine_tb",
+    "files": [
+      "tb/rs_tb_pkg.sv",
+      "tb/rs_tb_env.sv",
+      "tb/rs_tb_if.sv",
+      "tb/rs_engine_tb.sv",
+      "sim/fakeram7_128x64.sv",
+      "sim/fakeram7_64x256.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=encode +seed=1",
+      "+test=decode +seed=2",
+      "+test=workload +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=errors +seed=5",
+      "+test=window +seed=6",
+      "+test=mbist +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_apb +seed=9",
+      "+test=reset_both +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rs_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "rs_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rs_engine_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

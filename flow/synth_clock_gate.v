@@ -1,0 +1,19 @@
+// ==========================================================================
+// synth_clock_gate.v -- rs_clock_gate on the kit's ICG cell
+// ==========================================================================
+
+module rs_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
