@@ -59,7 +59,6 @@
     "files": [
       "tb/rs_tb_pkg.sv",
       "tb/rs_tb_env.sv",
-      "tb/rs_tb_if.sv",
       "tb/rs_engine_tb.sv",
       "sim/fakeram7_128x64.sv",
       "sim/fakeram7_64x256.sv"
@@ -72,12 +71,14 @@
       "+test=decode +seed=2",
       "+test=workload +seed=3",
       "+test=backpressure +seed=4",
-      "+test=errors +seed=5",
-      "+test=window +seed=6",
-      "+test=mbist +seed=7",
-      "+test=reset_core +seed=8",
-      "+test=reset_apb +seed=9",
-      "+test=reset_both +seed=10"
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=mbist +seed=8",
+      "+test=mbist +seed=9 +sram_fault=u_slice2.u_bank1.u_macro +sram_fault_bit=77",
+      "+test=mbist +seed=10 +sram_fault=u_solver.u_bank5.u_sram.u_macro +sram_fault_bit=33",
+      "+test=errors +seed=11",
+      "+test=window +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

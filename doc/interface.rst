@@ -315,7 +315,8 @@ of 40 tiles or fewer).
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses. Accesses
-complete with no wait state, except ``BANK_CMD`` (section 5.4). A read of
+complete with no wait state, except ``BANK_CMD`` (section 5.4) and the
+first access after an APB reset (section 6). A read of
 an unmapped address returns 0 with ``apb_pslverr`` high; a write there is
 ignored with ``apb_pslverr`` high. ``apb_pstrb`` selects the bytes written
 in read-write registers. Action registers act on any write.
@@ -444,5 +445,7 @@ apb_presetn alone       APB registers take their reset values; queued descriptor
 both                    as both rows above
 ======================  ================================================================
 
-After a reset ends, the first transfer on each port in the next cycle
-behaves as in any other cycle.
+After a reset ends, the first transfer on each port behaves as in any
+other cycle, except that an APB transfer that starts within two
+``apb_pclk`` cycles after ``apb_presetn`` rises is held with ``apb_pready``
+low until the APB logic leaves reset, which adds at most two wait states.

@@ -85,16 +85,23 @@ of a slice. The requirement's range of 3 to 6 is cut to 3 and 4 by that
 geometry. ``ROWS`` is a default parameter of rs_slice and rs_engine and is
 never overridden at an instance.
 
-The measured cell counts will be entered in the following table from the
-first synthesis, which also sets the floorplan sizes of section 8.
+The cell counts of the first synthesis (ASAP7 SS, LVT and RVT, before
+scan swap and hold repair) are given in the following table. The placed
+total counts four slices and the top after placement.
 
 ==============  =============  =================  ==============  ===========
 Level           Planned cells  Synthesized cells  Cell area um2   Flip-flops
 ==============  =============  =================  ==============  ===========
-rs_slice        24,000         to be filled       to be filled    to be filled
-rs_engine own   17,000         to be filled       to be filled    to be filled
-Placed total    113,000        to be filled       to be filled    to be filled
+rs_slice        24,000         23,557             3,251           2,486
+rs_engine own   17,000         46,101             7,188           12,983
+Placed total    113,000        142,742            --              22,593
 ==============  =============  =================  ==============  ===========
+
+``ROWS = 4`` comes nearest the slice estimate (``ROWS = 3`` gave 18,042
+cells), so ``ROWS`` is 4. The top's own logic is 2.7 times its estimate.
+Most of the difference is flip-flops in the egress FIFO, the read-ahead
+buffer and the ingress delay line, and the solver's 18 GF(2^16)
+multipliers (about 7,500 cells).
 
 2. Arithmetic
 =============
@@ -440,10 +447,41 @@ completed.
 6.2 Minimum reset lengths
 -------------------------
 
-The minimum length of each reset, alone and together, in cycles of both
-clocks, is to be entered here from the derivation of the crossing logic.
-It must cover the synchronizer, the flush round trip of section 6.1 and
-every pipeline and handshake that the reset clears.
+A reset is long enough when the flush of its own side has completed by the
+time its synchronizer releases the domain, so that every port works in the
+first cycle after the domain leaves reset. With ``Tx`` the period of the
+domain in reset and ``Tp`` that of the other domain, the worst case of each
+step is counted from the pin falling, with one cycle of metastability in
+every synchronizer: 4 ``Tx`` until the flush state machine raises its
+request, 4 ``Tp`` until the other side has cleared its sources and echoed
+it, 4 ``Tx`` until the echo is seen and the own sources are cleared, and
+1 ``Tx`` to the done state. Because the release of the pin reaches the
+logic no sooner than one period after the pin rises, the pin must stay low
+for at least ``8 Tx + 4 Tp``.
+
+The minimum lengths are listed in the following table. The core pipelines
+clear in the first cycle of the synchronized reset, so the crossing logic
+sets both figures.
+
+=============  =====================  ==========================  ================
+Reset          Bound                  Minimum length              Other clock
+=============  =====================  ==========================  ================
+core_rst_n     8 Tc + 4 Ta = 47.5 ns  52 core_clk cycles          5 apb_pclk cycles
+apb_presetn    8 Ta + 4 Tc = 83.8 ns  9 apb_pclk cycles           97 core_clk cycles
+both           each as above          each as above               --
+=============  =====================  ==========================  ================
+
+Both resets together need no more than each alone, because each side
+answers the other's request while it is in reset itself. A reset that
+arrives while an earlier flush is still under way, or one from a random
+power-up state, needs no extra time, because the request toggles once per
+reset and an illegal handshake state restarts the flush.
+
+While ``apb_presetn`` is released, ``apb_pready`` stays low until the
+synchronizer has released the APB logic, so a transfer that starts in the
+first cycle after the pin rises completes with at most two wait states.
+``STATUS.core_reset`` rises within 4 Tc + 3 Ta (33.8 ns) of the core pin
+falling and falls within 4 Tc + 4 Ta (43.8 ns) of it rising.
 
 7. Test
 =======
@@ -454,16 +492,17 @@ every pipeline and handshake that the reset clears.
 Full scan is used, with scan flip-flops throughout and clock gates opened
 by ``scan_en`` on their test enable. Each domain has its own chains, and
 no chain crosses domains. The top has 10 chains, which are listed in the
-following table. The chain lengths will be entered from scan insertion.
+following table, with their lengths in flip-flops from the first
+placement (a slice chain holds 1,243).
 
-=======  ==============================================  ============
+=======  ==============================================  ==============
 Chain    Content                                         Length
-=======  ==============================================  ============
-0 to 7   chain ``2 s + c`` runs through chain ``c`` of   to be filled
+=======  ==============================================  ==============
+0 to 7   chain ``2 s + c`` runs through chain ``c`` of   2,430 to 2,431
          u_slice\ ``s``
-8        core_clk flip-flops of the top                  to be filled
-9        apb_pclk flip-flops                             to be filled
-=======  ==============================================  ============
+8        core_clk flip-flops of the top                  2,430
+9        apb_pclk flip-flops                             719
+=======  ==============================================  ==============
 
 Each slice has two chains on its ``scan_in`` and ``scan_out`` ports.
 
@@ -714,10 +753,8 @@ The following items are open.
 
 * The planned drain overlap (section 3.3) is not built, and the drain
   rule as built awaits design review.
-* The cell counts of section 1.3 and the chain lengths of section 7.1 are
-  to be filled, and the slice budgets of section 10.2 are to be
-  confirmed.
+* The slice budgets of section 10.2 are to be confirmed after the
+  clock trees are built.
 * The floorplan sizes of section 8 are to be set from the first
   synthesis, and the pivot broadcast span is to be measured at placement.
-* The minimum reset lengths of section 6.2 are to be entered.
 * The clock trees of section 5.3 are to be built.
