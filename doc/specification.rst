@@ -224,16 +224,16 @@ A pass of ``k`` tiles and ``q`` outputs therefore takes ``64 k + 64 q + L``
 cycles, where the planned drain took ``64 k + 128`` for four outputs.
 Tiles still take 64 cycles, and ``words_per_cycle`` is recorded from the
 sustained run without a target. The cost is compared in the following
-table for ``L = 14``.
+table for the measured ``L = 11``.
 
 ==================================  =======  ========  ===========  ===========
 Pass                                Planned  As built  Planned      As built
                                     cycles   cycles    words/cycle  words/cycle
 ==================================  =======  ========  ===========  ===========
-10 tiles, 4 outputs                 768      910       0.83         0.70
-1 tile, 4 outputs                   192      334       0.33         0.19
-504 tiles, 4 outputs                32,384   32,526    0.996        0.992
-10 tiles, 3 outputs at ROWS = 3     640      846       1.00         0.76
+10 tiles, 4 outputs                 768      907       0.83         0.71
+1 tile, 4 outputs                   192      331       0.33         0.19
+504 tiles, 4 outputs                32,384   32,523    0.996        0.992
+10 tiles, 3 outputs at ROWS = 3     640      843       1.00         0.76
 ==================================  =======  ========  ===========  ===========
 
 The planned drain sent row 0 straight from the final tile, read row 1
@@ -245,26 +245,18 @@ carried the third row in the free quarter of the written pair at
 ----------------
 
 ``L`` counts the cycles that a pass takes beyond its input and output
-words, from its first input word to its last output word. The planned
-path of the last input word to the first output word is listed below.
+words, from its first input word to its last output word. From the pins
+to a slice port a word passes four registers (pin register, skid entry,
+delay line and repeater). A tile's coefficients reach the slices three
+cycles after its first word leaves the skid buffer, so the delay line
+after the skid buffer is three stages deep, the last being the repeater.
+A drain read returns to the output register in seven cycles, so the egress
+holds seven words and issues drain reads against credits.
 
-==============================================  ======
-Step                                            Cycles
-==============================================  ======
-input register at the pins                      1
-delay line, as deep as the coefficient fetch    4
-repeater register toward the slice              1
-slice S0 to S3, last write                      3
-first drain read at the slice ports             1
-slice drain latency                             3
-repeater register from the slice                1
-output register at the pins                     1
-==============================================  ======
-
-The first output word thus leaves 15 cycles after the last input word,
-which gives ``L = 14``. ``L`` must not exceed 24 cycles in any build. The
-next pass can take its first word in the cycle after the last output word
-of a pass is taken.
+``L`` is 11 cycles, measured in simulation of 10+4 encode and 11-to-3
+decode passes. It must not exceed 24 cycles in any build. The next pass
+can take its first word in the cycle after the last output word of a pass
+is taken.
 
 4. Top-level units
 ==================
@@ -722,7 +714,7 @@ words_per_cycle   data and matrix words accepted over all cycles,        recorde
                   drains included
 ================  =====================================================  ===========================
 
-With ``L = 14`` and no gaps, a stripe takes 128 + 2 x 32,526 = 65,180
+With ``L = 11`` and no gaps, a stripe takes 128 + 2 x 32,523 = 65,174
 cycles for 64,640 words, so ``words_per_cycle`` is 0.992 after the first
 stripe. The reference model (model/rs_model.py) gives the figures for any
 sequence of loads, solves and passes.

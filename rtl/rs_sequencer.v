@@ -633,10 +633,34 @@ module rs_sequencer #(
     event_pulse[15] = event_descriptor_error;
   end
 
-  assign status_pass_active   = pass_busy;
-  assign status_solve_active  = solve_waiting | solve_running;
-  assign status_matrix_valid  = matrix_state[1];
-  assign status_matrix_solved = (matrix_state == MATRIX_SOLVED);
-  assign status_mbist_busy    = mbist_active;
+  // Status levels cross to apb_pclk through synchronizers, so each one
+  // leaves a flip-flop here to avoid glitches from decoded state.
+  reg status_pass_q;
+  reg status_solve_q;
+  reg status_valid_q;
+  reg status_solved_q;
+  reg status_mbist_q;
+
+  always @(posedge core_clk) begin
+    if (!logic_rst_n) begin
+      status_pass_q   <= 1'b0;
+      status_solve_q  <= 1'b0;
+      status_valid_q  <= 1'b0;
+      status_solved_q <= 1'b0;
+      status_mbist_q  <= 1'b0;
+    end else begin
+      status_pass_q   <= pass_busy;
+      status_solve_q  <= solve_waiting | solve_running;
+      status_valid_q  <= matrix_state[1];
+      status_solved_q <= (matrix_state == MATRIX_SOLVED);
+      status_mbist_q  <= mbist_active;
+    end
+  end
+
+  assign status_pass_active   = status_pass_q;
+  assign status_solve_active  = status_solve_q;
+  assign status_matrix_valid  = status_valid_q;
+  assign status_matrix_solved = status_solved_q;
+  assign status_mbist_busy    = status_mbist_q;
 
 endmodule
