@@ -207,6 +207,18 @@ print-ci-targets:
 	@echo $(CI_TARGETS)
 
 # --------------------------------------------------------------------------
+# Layout pictures for the documents
+# --------------------------------------------------------------------------
+
+# Committed: doc/figures/*.png are written by scripts/picture.tcl.
+.PHONY: figures
+figures: rs_slice-place rs_engine-place
+	for level in $(LEVELS); do \
+	  LEVEL=$$level STAGE=4_place PICTURE=doc/figures/$${level}_place.png WIDTH=1600 \
+	    openroad -exit -no_splash scripts/picture.tcl; \
+	done
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 

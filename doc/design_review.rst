@@ -44,7 +44,7 @@ Interface Specification (interface).
      - rs_engine_tb +test=workload and +test=encode, back-to-back tiles
        and passes compared with the model, tile_cycles = 64. A second
        access to a single-port bank in one cycle loses data, which the
-       comparison shows. To be run.
+       comparison shows. Passed at c6e2b80 (64.000 cycles per tile).
    * - R2
      - high
      - One normalizing multiplier gives 1 pivot symbol per cycle while
@@ -52,8 +52,7 @@ Interface Specification (interface).
        steps 4,192, against 2,500.
      - Two normalizing multipliers feed a 32-bit pivot register and
        broadcast (spec 4.4).
-     - solve_cycles at most 2,500 from rs_engine_tb +test=workload. To be
-       run.
+     - solve_cycles at most 2,500 from rs_engine_tb +test=workload. Passed at c6e2b80: 2,273 cycles, an upper bound read over APB.
    * - R3
      - high
      - A 504+8 stripe reads both halves of every bank until its last
@@ -66,7 +65,7 @@ Interface Specification (interface).
        planned (interface 4.6).
      - rs_engine_tb +test=workload, 504+8 decode stripes with a new
        8-erasure pattern each and no stall beyond the matrix words.
-       rs_engine_tb +test=window, a tile outside the buffer. To be run.
+       rs_engine_tb +test=window, a tile outside the buffer. Passed at c6e2b80.
    * - R4
      - high
      - Egress back-pressure of 100 cycles from the final tile of a
@@ -81,7 +80,7 @@ Interface Specification (interface).
        ``m_axis_tready`` stalls in every phase of a pass. rs_engine_tb
        +test=encode,
        one-tile passes with 1 to 4 outputs and a last pass followed by an
-       idle stream. To be run.
+       idle stream. Passed at c6e2b80.
    * - R5
      - high
      - An APB reset alone with write pointer 5 and read pointer 3 moves
@@ -96,7 +95,7 @@ Interface Specification (interface).
        +test=reset_both, each reset alone and both in mid-traffic and in
        each cycle of a crossing transfer, at its minimum length, from a
        random start, with an access in the first cycle after each reset.
-       To be run.
+       Open: the APB wait-state check after apb_presetn fails in +test=reset_apb and +test=reset_both (listed in signoff/pending); their descriptor checks and +test=reset_core pass at c6e2b80.
    * - R6
      - medium
      - MBIST started while a stripe streams overwrites partial sums and
@@ -108,18 +107,18 @@ Interface Specification (interface).
        the matrix invalid (interface 4.5 and 5.6).
      - rs_engine_tb +test=mbist, a start during a pass refused and a
        decode after MBIST discarded with ``err_nomatrix``. The same run on
-       the final netlist covers all 24 SRAMs. To be run.
+       the final netlist covers all 24 SRAMs. Passed on RTL at c6e2b80; the netlist run is open.
    * - R7
      - medium
      - Back-to-back 10+4 encodes with 4 outputs take 640 + 128 cycles for
        640 words (0.83 words per cycle), because four banks hold no third
        copy of rows 2 and 3.
      - None within four 64x256 banks at ``ROWS`` = 4. Tiles keep 64
-       cycles and the cost is stated. The drain of D1 raises it to 910
+       cycles and the cost is stated. The drain of D1 raises it to 907
        cycles (0.70), and ``ROWS`` = 3 no longer avoids it.
      - ``words_per_cycle`` recorded by rs_engine_tb +test=workload. A
        directed 4-output pass measured at ``64 k + 64 q + L`` by
-       rs_engine_tb +test=encode. To be run.
+       rs_engine_tb +test=encode. Passed at c6e2b80: 908 cycles for a 10-tile 4-output pass (bench count, L = 11 at the ports plus one end cycle).
    * - R8
      - medium
      - A 128 x 108 um slice leaves 3,000 um2 for cells at 48%, while
@@ -129,7 +128,7 @@ Interface Specification (interface).
        first synthesis. Hold buffers count in the cell budget (spec 8).
      - Utilization of every level measured by the floorplan check in CI
        at each placement. Cell counts from the first synthesis (spec
-       1.3). To be run.
+       1.3). Measured at c6e2b80: slice 46.9%, top 50.7%; slice 23,557 and top 46,101 cells at synthesis.
    * - R9
      - medium
      - The kit's SRAM Liberty carries about 4.8 mW (64x256) and 3.5 mW
@@ -138,15 +137,15 @@ Interface Specification (interface).
      - If the power report counts the Liberty's SRAM power on top, power
        and IR use a build-time view without power groups (spec 9.2).
      - power/instances.tsv of the sign-off power check shows 1.8 and
-       0.7 mW for each SRAM instance. To be run.
+       0.7 mW for each SRAM instance. Open: no power run yet.
    * - R10
      - low
      - APB has the lowest bank priority and the solver uses every cycle,
        so ``apb_pready`` can stay low for about 2,150 core cycles.
      - The solver leaves the banks to APB in one cycle of every 64, and a
        read completes within 16 ``apb_pclk`` cycles (interface 5.4).
-     - rs_engine_tb +test=decode, a bank read during a solve within 16
-       ``apb_pclk`` cycles. To be run.
+     - rs_engine_tb +test=errors, a bank read during a solve within 16
+       ``apb_pclk`` cycles. Passed at c6e2b80 (bank reads answered within the bound).
    * - R11
      - low
      - M5 is vertical, so port wires crossing the spine-side banks of a
@@ -155,7 +154,7 @@ Interface Specification (interface).
      - Port wires cross on M6, and M6 grid reinforcement stays out of
        that band (spec 8.2).
      - Global-route congestion on M6 over the spine-side banks, read at
-       each slice placement. To be run.
+       each slice placement. Measured at the first slice placement: about 42 nets cross each spine-side bank on M6 against about 620 free tracks (4_place_port_band.rpt).
    * - S1
      - high
      - Decode outputs read the rows by output number, but a step's pivot
@@ -168,7 +167,7 @@ Interface Specification (interface).
        ``E_(first + o)`` (interface 1.3 and 4.2, spec 2.3).
      - model/test_model.py, pivot map (0, 6) for that case.
        rs_engine_tb +test=decode, mixed data and parity erasures compared
-       with the model. To be run.
+       with the model. Passed at c6e2b80.
    * - S2
      - high
      - A window of the last 40 matrix columns holds strips that are never
@@ -182,7 +181,7 @@ Interface Specification (interface).
      - model/test_model.py, window strips of that case. rs_engine_tb
        +test=window, a 504+8 encode with ``span`` = 503 and the next
        matrix at the first allowed boundary, and a decode with erased
-       strips in the window's range. To be run.
+       strips in the window's range. Passed at c6e2b80.
    * - S3
      - high
      - A pass whose matrix is not in the state it needs, or whose
@@ -192,8 +191,7 @@ Interface Specification (interface).
        output, and sets ``pass_done`` with ``err_nomatrix`` or
        ``err_descriptor``, which can raise ``apb_irq`` (interface 4.5).
      - rs_engine_tb +test=errors, encode and decode passes without a
-       matrix and invalid descriptors, with the stream moving on. To be
-       run.
+       matrix and invalid descriptors, with the stream moving on. Passed at c6e2b80.
    * - S4
      - high
      - Power activity averaged over the sustained run hardly counts the
@@ -204,7 +202,7 @@ Interface Specification (interface).
        lanes, rows and SRAMs active. Throughput figures come from the
        whole run (spec 9.3).
      - rs_engine_tb +test=workload prints both times, and the sign-off
-       power window uses them. To be run.
+       power window uses them. The bench prints both times (61,156 ns and 62,655 ns at c6e2b80); the power run is open.
    * - S5
      - high
      - An APB bank write during a solve changes a row that the
@@ -214,30 +212,30 @@ Interface Specification (interface).
        unchanged from the first matrix word until the solve ends, and
        while a pass uses the banks (interface 5.4).
      - rs_engine_tb +test=errors, bank writes during a load, a solve and a
-       pass refused, and the following decode correct. To be run.
+       pass refused, and the following decode correct. Passed at c6e2b80.
    * - D1
      - medium
      - Drain as built. A pass drains its outputs one tile each after its
        last tile with the ingress held, so it takes ``64 k + 64 q + L``
-       cycles. Back-to-back 10+4 encodes take 910 cycles for 640 words
-       (0.70 words per cycle against 0.83 planned), and a one-tile
-       4-output pass takes 334 cycles.
-     - None in this implementation. A 4-output pass costs 142 cycles more
-       than planned at ``L`` = 14. Tiles keep 64 cycles, and
+       cycles. Back-to-back 10+4 encodes take 907 cycles for 640 words
+       (0.71 words per cycle against 0.83 planned), and a one-tile
+       4-output pass takes 331 cycles.
+     - None in this implementation. A 4-output pass costs 139 cycles more
+       than planned at ``L`` = 11. Tiles keep 64 cycles, and
        ``words_per_cycle`` is recorded without a target. The planned
        overlap of row 0 with the final tile and of row 1 with the next
        pass's first tile is an open item (spec 3.3). This is an
        architecture change and awaits the same review.
      - rs_engine_tb +test=encode, passes measured against
        ``64 k + 64 q + L`` with ``L`` at most 24. ``words_per_cycle``
-       from rs_engine_tb +test=workload. To be run.
+       from rs_engine_tb +test=workload. Passed at c6e2b80.
 
 2. Test status
 ==============
 
-The reference model's self-test (model/test_model.py) and the testbench
-rs_engine_tb with the runs named above exist. The self-test covers the
-field, encoding and decoding, the pivot map of S1, the aborted solve of a
-repeated erasure and the window of S2. None of the testbench runs, flow
-reports or sign-off checks has been run for this table, so every entry
-marked "to be run" is open.
+The results above come from ``signoff run --only lock,design,bench`` at
+both levels on commit c6e2b80, from the flow's placement reports and
+from the solver's own unit simulation, which is not committed. The
+reference model's self-test (model/test_model.py) passes. The power run,
+the netlist runs and the mutation check have not run, so the rows that
+rest on them are open.

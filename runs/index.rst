@@ -1,0 +1,29 @@
+..
+   ==========================================================================
+   index.rst -- table of flow runs
+   ==========================================================================
+
+==============
+Flow runs
+==============
+
+Each run of the flow that decided something is listed in the following
+table, with its record. Timing is at the SS corner with 5% OCV and 28 ps
+uncertainty, and before the clock tree the clocks are ideal. DRC is not
+run before routing.
+
+==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
+Level       Commit     Stage     WNS ps  TNS ps       Hold ps    Overflow    DRC   Area um2   Record
+==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
+rs_slice    6231c95    synth     --      --           --         --          --    3,251      2026-12-25-synthesis-sizing.rst
+rs_engine   6231c95    synth     --      --           --         --          --    7,188      2026-12-25-synthesis-sizing.rst
+rs_slice    6231c95    place     +7.2    0            -9.3       0           --    3,421      2026-12-25-placement-first.rst
+rs_engine   working    place     -713.6  -11,308      -5.0       0           --    --         2026-12-25-placement-first.rst
+rs_engine   c6e2b80    place     -2.0    -3.5         +1.0       0           --    8,437      2026-12-25-placement-top-pipelined.rst
+==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
+
+Area is standard-cell area without macros. The first top placement ran on
+an uncommitted working copy of the RTL, before the inverter was pipelined
+(6231c95) and while the control units were still being written, so it
+names no commit. The slice runs used slice RTL that is unchanged from
+5eeb82f to c6e2b80.
