@@ -173,7 +173,7 @@ EARLY_rs_engine := build/rs_engine/1_synth.v
 
 .PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.function
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
 
 early-rs_slice: rs_slice-check
 early-rs_engine: rs_engine-synth

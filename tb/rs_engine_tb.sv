@@ -176,6 +176,7 @@ module rs_engine_tb;
       apb_pstrb   <= env.apb_req_write ? env.apb_req_strobe : 4'h0;
       apb_pprot   <= 3'(env.rand32());
       env.apb_setup_time = $realtime;
+      env.apb_setup_release_edges = env.apb_release_edges;
       env.apb_setup_count++;
       @(posedge apb_pclk);
       apb_penable <= 1'b1;

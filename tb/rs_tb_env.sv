@@ -223,6 +223,8 @@ package rs_tb_env_pkg;
     int        apb_ticket_next   = 0;
     int        apb_ticket_served = 0;
     bit        apb_nowait_check = 1'b1;
+    int        apb_release_edges = 1000;
+    int        apb_setup_release_edges = 1000;
     int        apb_setup_count  = 0;
     realtime   apb_setup_time   = 0.0;
     bit [31:0] apb_rdata        = '0;
@@ -244,8 +246,17 @@ package rs_tb_env_pkg;
       apb_cycles = cycles;
       apb_aborted = aborted;
       if (!aborted && cycles > 400) abort_run($sformatf("APB access to 0x%03h not completed after 400 cycles", apb_req_address));
-      if (!aborted && apb_nowait_check && apb_req_address != REG_BANK_CMD && cycles != 2) begin
-        fail($sformatf("APB access to 0x%03h took %0d wait states, expected none", apb_req_address, cycles - 2));
+      // The APB logic leaves reset two or three edges after apb_presetn
+      // rises, so a transfer set up in that window may wait up to two
+      // cycles (interface, resets); every other one has no wait state.
+      if (!aborted && apb_nowait_check && apb_req_address != REG_BANK_CMD) begin
+        if (apb_setup_release_edges <= 3) begin
+          if (cycles > 4) begin
+            fail($sformatf("APB access to 0x%03h right after the APB reset took %0d wait states, expected at most 2", apb_req_address, cycles - 2));
+          end
+        end else if (cycles != 2) begin
+          fail($sformatf("APB access to 0x%03h took %0d wait states, expected none", apb_req_address, cycles - 2));
+        end
       end
       apb_go = 1'b0;
     endfunction
@@ -604,6 +615,11 @@ package rs_tb_env_pkg;
     // APB reset keeps apb_pready low
     function void apb_reset_step(bit presetn, bit pready);
       apb_edges_in_reset = presetn ? 0 : apb_edges_in_reset + 1;
+      if (!presetn) begin
+        apb_release_edges = 0;
+      end else if (apb_release_edges < 1000) begin
+        apb_release_edges++;
+      end
       if (monitor_on && apb_edges_in_reset > reset_close_edges && pready) begin
         fail("apb_pready high while apb_presetn is asserted");
       end
