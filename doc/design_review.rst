@@ -95,7 +95,7 @@ Interface Specification (interface).
        +test=reset_both, each reset alone and both in mid-traffic and in
        each cycle of a crossing transfer, at its minimum length, from a
        random start, with an access in the first cycle after each reset.
-       Open: the APB wait-state check after apb_presetn fails in +test=reset_apb and +test=reset_both (listed in signoff/pending); their descriptor checks and +test=reset_core pass at c6e2b80.
+       Passed at 206d67e. The first APB access after apb_presetn may wait up to two cycles while the APB logic leaves reset (interface 6).
    * - R6
      - medium
      - MBIST started while a stripe streams overwrites partial sums and

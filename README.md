@@ -43,9 +43,10 @@ run that made them and the commit of the sources.
 | Top outline | about 3:2, channels at most 12 um | 353.2 x 235.4 um (1.50:1), channels 10.74 um | floorplan check; c6e2b80 |
 | South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order | floorplan check; c6e2b80 |
 | Scan | full scan, chains per domain | 10 top chains (8 x 2,469, 723 on apb_pclk), 2 per slice | floorplan check; c6e2b80 |
-| Testbench | every run passes | 10 of 12 runs pass; test=reset_apb and test=reset_both listed | `signoff run --only lock,design,bench`; c6e2b80 |
+| Testbench | every run passes | 12 of 12 runs pass at both levels | `signoff run --only lock,design,bench`; 206d67e |
 | MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with two injected faults; netlist simulation open | test=mbist; c6e2b80 |
-| Mutants, coverage | signoff bars | open (see below) | open |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20; rs_engine open (see below) | `signoff run --only mutants`; 206d67e |
+| Coverage | 90% of lines and branches | not measured (from RTL freeze on) | open |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
 512-bit ingress, egress and read-ahead buffer and the solver's
@@ -61,10 +62,10 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   form the decode runs fail (outputs of index 1 differ), while the same
   runs pass on the RTL. Until the cause is found the mutants, gate-level
   simulation and equivalence stay open.
-- The bench expects no wait state on an APB access in the first cycle
-  after `apb_presetn` rises; the design adds one while its reset
-  synchronizer releases, which the interface now states. Both runs stay
-  listed as misses.
+- The rs_slice mutants left five survivors, which need better tests: two
+  in the March sequencing of rs_mbist (the fault models of the SRAM
+  simulation cannot see address order), a MBIST stop condition, and the
+  write pair chosen in a cycle without a read, which changes no output.
 - Clock trees, hold repair, routing, GDS, hand-off views, IR drop and the
   flat timing across the hierarchy are not built yet.
 
