@@ -615,9 +615,16 @@ module rs_solver (
     end
   end
 
+  // Pivot map written through constant selects only. Yosys turns a variable
+  // part-select write into a shift by a negative offset, which Verilator
+  // simulates wrongly on the netlist.
+  integer step;
+
   always @(posedge core_clk) begin
-    if (search_pending) begin
-      pivot_rows[3*prepare_index +: 3] <= pivot_index;
+    for (step = 0; step < 8; step = step + 1) begin
+      if (search_pending && (prepare_index == step[2:0])) begin
+        pivot_rows[3*step +: 3] <= pivot_index;
+      end
     end
   end
 
