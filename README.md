@@ -45,7 +45,7 @@ run that made them and the commit of the sources.
 | Scan | full scan, chains per domain | 10 top chains (8 x 2,469, 723 on apb_pclk), 2 per slice | floorplan check; c6e2b80 |
 | Testbench | every run passes | 12 of 12 runs pass at both levels | `signoff run --only lock,design,bench`; 206d67e |
 | MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with two injected faults; netlist simulation open | test=mbist; c6e2b80 |
-| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20 (206d67e); rs_engine 26 of 30 and 16 of 20 | `signoff run --only mutants`; see the commit below |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20 (206d67e); rs_engine 26 of 30 and 16 of 20 | `signoff run --only mutants`; b07fcc9 |
 | Coverage | 90% of lines and branches | not measured (from RTL freeze on) | open |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
