@@ -64,7 +64,7 @@
       "+test=reset_apb +seed=6",
       "+test=reset_both +seed=7",
       "+test=mbist +seed=8",
-      "+test=mbist +seed=9 +sram_fault=u_slice2.u_bank1.u_macro +sram_fault_bit=77",
+      "+test=mbist +seed=9 +sram_fault=u_bank2.u_macro +sram_fault_bit=77",
       "+test=mbist +seed=10 +sram_fault=u_solver.u_bank5.u_sram.u_macro +sram_fault_bit=33",
       "+test=errors +seed=11",
       "+test=window +seed=12"

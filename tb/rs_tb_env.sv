@@ -1962,26 +1962,34 @@ package rs_tb_env_pkg;
       model.state = STATE_INVALID;
     endtask
 
-    // fault site from +sram_fault: u_slice<s>.u_bank<b> or u_solver.u_bank<r>
-    function int fault_bit_of(string suffix);
+    // fault sites from +sram_fault: u_slice<s>.u_bank<b>, u_solver.u_bank<r>,
+    // or u_bank<b>.u_macro alone, which names bank b of all four slices
+    function bit [31:0] fault_mask_of(string suffix);
       int slice;
       int bank;
+      bit solver;
       slice = -1;
       bank = -1;
+      solver = 1'b0;
       for (int i = 0; i + 7 < suffix.len(); i++) begin
         if (suffix.substr(i, i + 6) == "u_slice") slice = suffix.getc(i + 7) - "0";
+      end
+      for (int i = 0; i + 7 < suffix.len(); i++) begin
+        if (suffix.substr(i, i + 7) == "u_solver") solver = 1'b1;
       end
       for (int i = 0; i + 6 < suffix.len(); i++) begin
         if (suffix.substr(i, i + 5) == "u_bank" && bank < 0) bank = suffix.getc(i + 6) - "0";
       end
-      if (bank < 0 || bank > 7 || slice > 3 || (slice >= 0 && bank > 3)) return -1;
-      if (slice >= 0) return 4 * slice + bank;
-      return 16 + bank;
+      if (bank < 0 || bank > 7 || slice > 3) return 32'h0;
+      if (solver) return 32'h1 << (16 + bank);
+      if (bank > 3) return 32'h0;
+      if (slice >= 0) return 32'h1 << (4 * slice + bank);
+      return 32'h1111 << bank;
     endfunction
 
     task test_mbist();
       string suffix;
-      int bit_index;
+      bit [31:0] fault_mask;
       int strips[$];
       int erased [8];
       int gate;
@@ -1992,10 +2000,10 @@ package rs_tb_env_pkg;
       apb_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT before any test");
 
       if ($value$plusargs("sram_fault=%s", suffix)) begin
-        bit_index = fault_bit_of(suffix);
-        if (bit_index < 0) abort_run({"cannot tell the SRAM of +sram_fault=", suffix});
-        run_mbist(32'h8000_0000 | (32'h1 << bit_index), {"MBIST with a fault in ", suffix});
-        run_mbist(32'h8000_0000 | (32'h1 << bit_index), "second MBIST with the fault");
+        fault_mask = fault_mask_of(suffix);
+        if (fault_mask == 32'h0) abort_run({"cannot tell the SRAM of +sram_fault=", suffix});
+        run_mbist(32'h8000_0000 | fault_mask, {"MBIST with a fault in ", suffix});
+        run_mbist(32'h8000_0000 | fault_mask, "second MBIST with the fault");
         check_idle("MBIST with a fault");
         return;
       end
