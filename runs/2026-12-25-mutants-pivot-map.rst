@@ -41,13 +41,16 @@ Level      Commit               All (bar 26/30)    Control (bar 14/20)
 =========  ===================  =================  =================
 rs_slice   206d67e              27 of 30           18 of 20
 rs_engine  b07fcc9              26 of 30           16 of 20
+rs_engine  168d698              27 of 30           16 of 20
 =========  ===================  =================  =================
 
 Survivors, which need better tests: in the slice the idle-cycle write pair
 (``write_held``, no effect on the outputs because the location map
 records the pair), two steps of the March sequencing in ``rs_mbist`` and a
-MBIST stop condition; in the top one bit of ``MBIST_RESULT`` stuck at 0,
-the merged pass-event bit, an SRAM chip enable stuck at 1, the solver's
+MBIST stop condition; in the top the merged pass-event bit, an SRAM chip enable stuck at 1, the solver's
 restore plan, a flush state of the descriptor FIFO, the bank command's
-write bit and the sequencer's bank-write hold. Coverage has not been
-measured.
+write bit and the sequencer's bank-write hold. One survivor of the first
+top run, bit 6 of ``MBIST_RESULT`` stuck at 0, was answered by a better
+test: the fault run with ``+sram_fault=u_bank2.u_macro`` now places the
+fault in bank 2 of all four slices and expects bits 2, 6, 10 and 14, which
+caught it in the second run. Coverage has not been measured.

@@ -45,7 +45,7 @@ run that made them and the commit of the sources.
 | Scan | full scan, chains per domain | 10 top chains (8 x 2,469, 723 on apb_pclk), 2 per slice | floorplan check; c6e2b80 |
 | Testbench | every run passes | 12 of 12 runs pass at both levels | `signoff run --only lock,design,bench`; 206d67e |
 | MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with two injected faults; netlist simulation open | test=mbist; c6e2b80 |
-| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20 (206d67e); rs_engine 26 of 30 and 16 of 20 | `signoff run --only mutants`; b07fcc9 |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20 (206d67e); rs_engine 27 of 30 and 16 of 20 | `signoff run --only mutants`; see runs/2026-12-25-mutants-pivot-map.rst |
 | Coverage | 90% of lines and branches | not measured (from RTL freeze on) | open |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
@@ -58,8 +58,8 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   k tiles and q outputs takes 64 k + 64 q + 11 cycles instead of the
   plan's 64 k + 128. This is an architecture change listed as D1 in
   doc/design_review.rst.
-- The rs_engine mutants left eight survivors, which need better tests:
-  one MBIST_RESULT bit, the merged pass and solve event bits, an SRAM
+- The rs_engine mutants left seven survivors, which need better tests:
+  the merged pass event bit, an SRAM
   chip enable held high, the solver's restore plan, a flush state of the
   descriptor FIFO, the bank command's write bit and the bank-write hold of
   the sequencer, besides the slice's idle-cycle write pair.
