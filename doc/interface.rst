@@ -215,7 +215,9 @@ Bits     Field        Meaning
 
 Types 2 and 3, a count of 0 or above 8, an output count above ``ROWS``,
 ``first + q`` above 8, and a decode pass with ``first + q`` above the last
-solve's ``e`` are invalid. An invalid pass runs as a discarded pass
+solve's ``e`` are invalid. The descriptor checks come first, and the
+check against the last solve's ``e`` applies only while the matrix is
+solved (otherwise the pass is discarded with ``err_nomatrix``). An invalid pass runs as a discarded pass
 (section 4.5) and sets ``EVENT.err_descriptor``. An invalid solve or type
 is dropped and sets ``EVENT.err_descriptor``.
 
@@ -227,7 +229,8 @@ running or draining, no solve is running or waiting, and no matrix load is
 in progress. It then accepts exactly ``tiles`` data tiles. The strip index
 of each tile selects the matrix column. The first tile of a pass
 initializes the accumulators; it does not add to an earlier pass's
-results.
+results. Data words that arrive while no pass runs wait at the input, and
+``s_axis_tready`` falls once the input's two-word buffer is full.
 
 After its last tile the pass drains. Outputs ``o = 0`` to ``q - 1`` leave
 in that order, each as one 64-word tile in ascending word order. The
@@ -267,6 +270,10 @@ running. It then waits until the matrix is valid and raw, no load is in
 progress, and the banks are free (no pass running, or a release pass
 running with its window open). It then runs the ``e`` elimination steps.
 While a solve waits or runs, passes behind it in the queue do not start.
+Note that a solve that reaches the head while the banks still hold a raw
+matrix starts on that matrix once the banks are free. To solve a new
+matrix, the host pushes the solve descriptor after the first word of that
+matrix's load has been sent.
 
 A solve of ``e`` steps takes at most ``262 e + 24`` cycles when nothing
 else uses the banks. Each coefficient read or APB bank access made while
@@ -301,8 +308,12 @@ last solve for a decode pass. The window opens once the buffer is full
 and at most 40 tiles of the pass remain. From then on a matrix load and a
 solve may use the banks. A tile whose strip index is in the buffer takes
 its coefficients from it, in any order. A tile in the window whose strip
-index is not in the buffer, once a matrix load has started, adds nothing
-to the outputs and sets ``EVENT.err_column``. The pass continues.
+index is not in the buffer, once a matrix load or a solve has started,
+adds nothing to the outputs and sets ``EVENT.err_column``. The pass
+continues. The engine opens the window when at most 40 tiles have not
+begun, which is one tile ahead of the host rule below. A discarded release
+pass fills no buffer and opens no window, so a matrix load sent during it
+is dropped with ``err_matrix``.
 
 The first tile boundary at which a host may send the next matrix is the
 one after tile ``tiles - 40`` of the release pass (after tile 0 for a pass
@@ -318,8 +329,11 @@ Registers are 32 bits wide at word-aligned byte addresses. Accesses
 complete with no wait state, except ``BANK_CMD`` (section 5.4) and the
 first access after an APB reset (section 6). A read of
 an unmapped address returns 0 with ``apb_pslverr`` high; a write there is
-ignored with ``apb_pslverr`` high. ``apb_pstrb`` selects the bytes written
-in read-write registers. Action registers act on any write.
+ignored with ``apb_pslverr`` high. Write-only registers read as 0, and
+writes to read-only registers are ignored, both without an error.
+``apb_paddr[1:0]`` and ``apb_pprot`` are ignored. ``apb_pstrb`` selects the
+bytes written in read-write registers. Action registers act on any write,
+and ``DESC2`` keeps the written value also when its push is refused.
 
 The registers are listed in the following table.
 
@@ -400,7 +414,7 @@ cycle of every 64. A write is refused with ``apb_pslverr`` high, and the
 bank is left unchanged, while a matrix load or a solve waits or runs, or a
 pass runs or drains. A write that is made sets the matrix state to
 invalid. Any ``BANK_CMD`` access while the core is in reset completes
-with ``apb_pslverr`` high.
+with ``apb_pslverr`` high. An access during MBIST waits until MBIST ends.
 
 5.5 Descriptor push
 -------------------
