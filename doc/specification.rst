@@ -513,9 +513,24 @@ final netlist and is simulated there.
 8. Floorplan
 ============
 
-The sizes below are derived from the plan's cell estimates and the SRAM
-abstracts, with a 2 um halo around every SRAM. The slice and top sizes
-will be set from the first synthesis.
+The sizes in sections 8.1 and 8.2 are derived from the plan's cell
+estimates and the SRAM abstracts, with a 2 um halo around every SRAM. The
+floorplan scripts set the built sizes from the first synthesis. The slice
+outline is sized for 48% utilization counting a hold buffer on each of
+the 1,056 SRAM inputs, and the top outline follows from the slice, the
+channels and the spine. The built sizes are given in the following table,
+from the placement at commit c6e2b80.
+
+=======================================  ==============  ===============
+Item                                     Planned         Built
+=======================================  ==============  ===============
+slice outline (um)                       140 x 116       132.3 x 111.2
+slice utilization at placement           48%             46.9%
+top outline (um)                         375 x 250       353.2 x 235.4
+channel between north and south slices   at most 12 um   10.74 um
+spine between the slice columns          89 um           86.45 um
+top utilization at placement             --              50.7%
+=======================================  ==============  ===============
 
 8.1 Top
 -------
@@ -747,6 +762,7 @@ The following items are open.
   rule as built awaits design review.
 * The slice budgets of section 10.2 are to be confirmed after the
   clock trees are built.
-* The floorplan sizes of section 8 are to be set from the first
-  synthesis, and the pivot broadcast span is to be measured at placement.
+* The pivot broadcast span is to be measured on the routed top.
+* The hand-off views, routing, IR drop and sign-off of both levels are to
+  be built, and RTL freeze is to be declared.
 * The clock trees of section 5.3 are to be built.
