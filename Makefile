@@ -143,6 +143,18 @@ $(1)-check: $(1)-place
 	$$(call stage,$(1),check_floorplan,build/$(1)/reports/check_floorplan.txt,\
 	  build/$(1)/4_place.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,scripts/check_floorplan.tcl),,\
 	  $$(call OPENROAD,$(1),scripts/check_floorplan.tcl))
+
+# The tree's clock slew is read again at the typical corner alone.
+.PHONY: $(1)-cts $(1)-route
+$(1)-cts: $(1)-place
+	$$(call stage,$(1),5_cts,build/$(1)/5_cts.odb,\
+	  build/$(1)/4_place.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/cts.tcl) $$(call script_inputs,flow/cts_slew.tcl),,\
+	  $$(call OPENROAD,$(1),flow/cts.tcl) && CORNERS=tt $$(call OPENROAD,$(1),flow/cts_slew.tcl))
+
+$(1)-route: $(1)-cts
+	$$(call stage,$(1),6_route,build/$(1)/6_route.odb,\
+	  build/$(1)/5_cts.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/route.tcl),,\
+	  $$(call OPENROAD,$(1),flow/route.tcl))
 endef
 
 # The top reads the placed slice's abstract.

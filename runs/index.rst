@@ -9,8 +9,10 @@ Flow runs
 
 Each run of the flow that decided something is listed in the following
 table, with its record. Timing is at the SS corner with 5% OCV and 28 ps
-uncertainty, and before the clock tree the clocks are ideal. DRC is not
-run before routing.
+uncertainty, and before the clock tree the clocks are ideal. Hold is the
+worst of SS and FF once the tree is built. The route row gives timing on
+global-route parasitics and the detailed router's violation count. DRC is
+not run before routing.
 
 ==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
 Level       Commit     Stage     WNS ps  TNS ps       Hold ps    Overflow    DRC   Area um2   Record
@@ -20,6 +22,8 @@ rs_engine   6231c95    synth     --      --           --         --          -- 
 rs_slice    6231c95    place     +7.2    0            -9.3       0           --    3,421      2026-12-25-placement-first.rst
 rs_engine   working    place     -713.6  -11,308      -5.0       0           --    --         2026-12-25-placement-first.rst
 rs_engine   c6e2b80    place     -2.0    -3.5         +1.0       0           --    8,437      2026-12-25-placement-top-pipelined.rst
+rs_slice    42ac6b1    cts       +14.6   0            +12.2      --          --    --         2026-12-25-slice-cts-route.rst
+rs_slice    42ac6b1    route     +2.3    0            +4.4       0           0     --         2026-12-25-slice-cts-route.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -1,0 +1,255 @@
+# ==========================================================================
+# cts.tcl -- clock tree, timing repair and legalization
+# ==========================================================================
+
+source flow/common.tcl
+source flow/cts_reports.tcl
+load_design $build/4_place.odb
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+
+set reports $build/reports
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+
+# --------------------------------------------------------------------------
+# Banks off the tree
+# --------------------------------------------------------------------------
+
+# The tree builder puts the banks on a macro tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off the net here and hung
+# on the register tree once it is built.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend banks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+clock_tree_synthesis \
+  -root_buf                     BUFx12_ASAP7_75t_L \
+  -buf_list                     $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size         16 \
+  -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# --------------------------------------------------------------------------
+# Banks on the register tree
+# --------------------------------------------------------------------------
+
+# Leaf buffers that drive flops and trace back to the bank's own clock net
+# through buffers only, so that gated branches are left out.
+proc leaf_buffers {root} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set trace  [[$buffer findITerm A] getNet]
+    while {$trace ne "NULL" && [$trace getName] ne $root} {
+      set upper [$trace getFirstOutput]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set trace NULL
+        break
+      }
+      set trace [[[$upper getInst] findITerm A] getNet]
+    }
+    if {$trace ne "NULL"} {
+      dict set leaves [$net getName] $buffer
+    }
+  }
+  return [dict values $leaves]
+}
+
+# Each bank gets a buffer of its own beside its clock pin, a sibling of the
+# nearest leaf buffer, so that it is clocked with the flops around it.
+set bank_buffers {}
+foreach entry $banks {
+  lassign $entry inst root
+  set pin    [$inst findITerm clk]
+  set box    [$pin getBBox]
+  set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set nearest  ""
+  set distance inf
+  foreach buffer [leaf_buffers $root] {
+    lassign [$buffer getLocation] x y
+    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest  $buffer
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 301 "No leaf buffer of $root found for [$inst getName]."
+  }
+
+  set name   "[$inst getName]_clkbuf"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Outside the bank and its halo, on the pin's side.
+  set macro_box [$inst getBBox]
+  set side [expr {2 * $pin_x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+  $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend bank_buffers [list [$inst getName] [$nearest getName] [microns $distance]]
+}
+
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Propagated clocks and port budgets
+# --------------------------------------------------------------------------
+
+# The SDC measures the tree for its port budgets once the flag is set.
+# Parasitics are estimated again after it, since it sets the output loads.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Both corners are loaded for hold. The bank inputs need about 50 ps of hold
+# each, so the buffer budget is raised above the default. The margins cover
+# the 25 to 30 ps that setup and the 10 ps that hold lose at global route.
+repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_db $build/5_cts.odb
+
+# --------------------------------------------------------------------------
+# Timing reports
+# --------------------------------------------------------------------------
+
+timing_summary $reports/5_cts_timing.rpt "After the tree and repair"
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_drv.rpt
+
+# --------------------------------------------------------------------------
+# Clock reports
+# --------------------------------------------------------------------------
+
+set clock_report $reports/5_cts_clock.rpt
+report_clock_skew -setup -digits 1 > $clock_report
+report_clock_skew -hold -digits 1 >> $clock_report
+report_clock_latency -digits 1 >> $clock_report
+
+# Register arrivals come from the same measurement that sets the port
+# budgets. Banks are listed against the registers' mean.
+set summary [open $reports/5_cts_latency.rpt w]
+puts $summary [format "%-8s %8s %8s %8s %8s" corner "min" "mean" "max" "spread"]
+set arrivals [dict get [::clock_arrival::latencies] core_clk]
+set means {}
+foreach corner [sta::scenes] {
+  set times {}
+  dict for {pin corners} $arrivals {
+    lappend times [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $corner $mean
+  puts $summary [format "%-8s %8.1f %8.1f %8.1f %8.1f" $corner $low $mean $high [expr {$high - $low}]]
+}
+puts $summary ""
+puts $summary [format "%-18s %-8s %8s %8s" bank corner "arrival" "to mean"]
+foreach entry $banks {
+  set name [[lindex $entry 0] getName]
+  set vertex [lindex [[get_pins $name/clk] vertices] 0]
+  dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] core_clk] {
+    set time [expr {$time * 1e12}]
+    puts $summary [format "%-18s %-8s %8.1f %8.1f" $name $corner $time [expr {$time - [dict get $means $corner]}]]
+  }
+}
+close $summary
+
+clock_slew_report $reports/5_cts_slew.rpt core_clk 60.0 \
+  "Clock network slew, worst of the loaded corners ([join [sta::scenes] {, }])"
+
+# --------------------------------------------------------------------------
+# Cell reports
+# --------------------------------------------------------------------------
+
+foreach kind {clock hold all} {
+  set tally($kind) 0
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr tally(all)
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match clkbuf* [$inst getName]] || [string match *_clkbuf [$inst getName]]} {
+    incr tally(clock)
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr tally(hold)
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+
+set cells [open $reports/5_cts_cells.rpt w]
+puts $cells [format "%-24s %10d"   "standard cells"  $tally(all)]
+puts $cells [format "%-24s %10d"   "clock buffers"   $tally(clock)]
+puts $cells [format "%-24s %10d"   "hold buffers"    $tally(hold)]
+puts $cells [format "%-24s %10.1f" "cell area (um2)" $cell_area]
+puts $cells [format "%-24s %10.1f" "utilization (%)" [expr {100.0 * $cell_area / $row_area}]]
+puts $cells ""
+puts $cells [format "%-18s %-22s %10s" bank "sibling of" "gap (um)"]
+foreach item $bank_buffers {
+  puts $cells [format "%-18s %-22s %10.1f" {*}$item]
+}
+close $cells
+
+foreach report {5_cts_latency 5_cts_slew 5_cts_cells} {
+  puts [read [open $reports/$report.rpt]]
+}

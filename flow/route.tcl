@@ -1,0 +1,73 @@
+# ==========================================================================
+# route.tcl -- global and detailed routing
+# ==========================================================================
+
+source flow/common.tcl
+source flow/cts_reports.tcl
+load_design $build/5_cts.odb
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+set reports $build/reports
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# An overflow stops the stage here, with the congestion map kept for the
+# viewer and the layer table in the log.
+set congestion $reports/6_route_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  write_db $build/6_route_failed.odb
+  utl::error FLW 401 "Global routing overflowed (see $congestion and the layer table above): $message"
+}
+
+estimate_parasitics -global_routing
+timing_summary $reports/6_route_grt_timing.rpt "After global route, before repair"
+
+# --------------------------------------------------------------------------
+# Repair on global-route parasitics
+# --------------------------------------------------------------------------
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -setup_margin 5
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  global_connect
+  estimate_parasitics -global_routing
+}
+timing_summary $reports/6_route_grt_repaired.rpt "After global route and repair"
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/6_route_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_route_grt_hold.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+set drc_report $reports/6_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+write_db $build/6_route.odb
+
+# The router's last violation list, one marker a violation.
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+}
+set summary [open $reports/6_route_summary.rpt w]
+puts $summary [format "%-24s %10d" "DRC violations" $violations]
+puts $summary [format "%-24s %10d" "threads" $::env(THREADS)]
+close $summary
+puts [read [open $reports/6_route_summary.rpt]]

@@ -20,8 +20,9 @@ banks in the spine, stream pins on the south edge), from
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full
-size and placed on their floorplans at the real clock. Clock trees,
-routing, GDS, IR drop and a whole `signoff run` are open, and every open
+size and placed on their floorplans at the real clock, and the slice has
+a clock tree and detailed routing. The top's tree and routing, GDS,
+hand-off views, IR drop and a whole `signoff run` are open, and every open
 check stands in `signoff/pending` with its reason.
 
 The targets and the measured results are given below. Figures name the
@@ -29,8 +30,8 @@ run that made them and the commit of the sources.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 after routing | slice +7.2 ps, top -2.0 ps (TNS -3.5 ps), both at placement, ideal clocks | `make rs_slice-check`, `make rs_engine-check`; c6e2b80 |
-| Hold at SS and FF | closed | not measured (no clock tree) | open |
+| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 after routing | slice +2.3 ps after the tree on global-route parasitics, routed with 0 router violations; top -2.0 ps (TNS -3.5 ps) at placement, ideal clocks | `make rs_slice-route` (runs/2026-12-25-slice-cts-route.rst); `make rs_engine-check` at c6e2b80 |
+| Hold at SS and FF | closed | slice +22.1 ps (SS), +4.4 ps (FF) on global-route parasitics after the tree; top not measured | `make rs_slice-route`; 42ac6b1 plus the stage scripts of the next commit |
 | SLVT share | at most 25% of cells | slice 0.4%, top 0.0% at placement | placement reports; c6e2b80 |
 | Stream input and output delay | 330 ps | in the SDC; judged only after routing | open |
 | Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | not measured | open |
@@ -67,8 +68,11 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   in the March sequencing of rs_mbist (the fault models of the SRAM
   simulation cannot see address order), a MBIST stop condition, and the
   write pair chosen in a cycle without a read, which changes no output.
-- Clock trees, hold repair, routing, GDS, hand-off views, IR drop and the
-  flat timing across the hierarchy are not built yet.
+- The slice's routed timing has been read only on global-route
+  parasitics, and its FF hold margin is 4.4 ps. The top's tree and
+  routing, GDS, hand-off views, IR drop and the flat timing across the
+  hierarchy are not built yet. The clock-tree script does not yet serve
+  the top (it expects the SRAM clock pin name on every macro).
 
 ## Layout
 
