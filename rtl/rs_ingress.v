@@ -169,7 +169,11 @@ module rs_ingress (
   // Pin registers and skid entry
   // ------------------------------------------------------------------------
 
-  // A is the head. A new word goes to A when A is free, else to B.
+  // A is the head. A new word goes to A when A is free, else to B. The
+  // clock gates open on the free entry alone, without the input valid, so
+  // that no port reaches a gate enable: a gate is clocked well ahead of its
+  // registers. An entry loaded without a transfer stays invalid, and B is
+  // full only while ready is low.
   wire                  a_free;
   wire                  a_load;
   wire                  b_load;
@@ -178,10 +182,10 @@ module rs_ingress (
   wire [WORD_WIDTH-1:0] pin_word;
 
   assign a_free       = ~a_valid | head_pop;
-  assign a_load       = a_free & (b_valid | transfer);
-  assign b_load       = transfer & ~a_free;
+  assign a_load       = a_free;
+  assign b_load       = ~a_free & ~b_valid;
   assign a_valid_next = ~a_free | b_valid | transfer;
-  assign b_valid_next = (b_valid & ~a_free) | b_load;
+  assign b_valid_next = (b_valid & ~a_free) | (transfer & ~a_free);
   assign pin_word     = {word_matrix, word_first, frame_position, s_axis_tuser[8:0], s_axis_tdata};
 
   wire a_clk;
