@@ -75,8 +75,8 @@
       "+test=reset_apb +seed=6",
       "+test=reset_both +seed=7",
       "+test=mbist +seed=8",
-      "+test=mbist +seed=9 +sram_fault=u_bank2.u_macro +sram_fault_bit=77",
-      "+test=mbist +seed=10 +sram_fault=u_solver.u_bank5.u_sram.u_macro +sram_fault_bit=33",
+      "+test=mbist +seed=9 +sram_fault=u_bank2.u_macro +sram_fault_bit=77 +sram_coupling0=u_bank0.u_macro:40:20:5:rise1 +sram_coupling1=u_bank1.u_macro:20:40:200:fall1 +sram_coupling2=u_bank3.u_macro:9:51:130:rise1",
+      "+test=mbist +seed=10 +sram_fault=u_solver.u_bank5.u_sram.u_macro +sram_fault_bit=33 +sram_coupling0=u_solver.u_bank0.u_sram.u_macro:100:30:13:rise1 +sram_coupling1=u_solver.u_bank3.u_sram.u_macro:30:100:50:fall1 +sram_coupling2=u_solver.u_bank6.u_sram.u_macro:12:77:7:rise1",
       "+test=errors +seed=11",
       "+test=window +seed=12"
     ]

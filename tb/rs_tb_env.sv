@@ -25,11 +25,11 @@ package rs_tb_env_pkg;
     int          messages    = 0;
     bit          finished    = 1'b0;
 
-    // minimum reset lengths, in rising edges of each clock
-    int core_reset_core_cycles = 16;
-    int core_reset_apb_cycles  = 8;
-    int apb_reset_core_cycles  = 16;
-    int apb_reset_apb_cycles   = 8;
+    // minimum reset lengths of the specification, in rising edges of each clock
+    int core_reset_core_cycles = 52;
+    int core_reset_apb_cycles  = 5;
+    int apb_reset_core_cycles  = 97;
+    int apb_reset_apb_cycles   = 9;
 
     // Assertion reaches the logic two or three edges after the pin falls,
     // so the ports must be closed from the fourth edge on.
@@ -337,14 +337,16 @@ package rs_tb_env_pkg;
       events_one_of = '0;
     endtask
 
-    // poll EVENT until one of the bits in mask is set
-    task wait_event(input bit [31:0] mask, input int max_apb_cycles, input string what);
+    // poll EVENT until one of the bits in mask is set; a nonzero exact is
+    // the whole EVENT value expected then
+    task wait_event(input bit [31:0] mask, input int max_apb_cycles, input string what, input bit [31:0] exact = 32'h0);
       bit [31:0] value;
       longint start;
       start = apb_cycle;
       forever begin
         read_events(value);
         if ((value & mask) != 0) begin
+          if (exact != 0 && value != exact) fail($sformatf("%s: EVENT 0x%04h, expected 0x%04h", what, value, exact));
           clear_events(value & mask);
           break;
         end
@@ -968,10 +970,11 @@ package rs_tb_env_pkg;
       wait_gate_open(done_gate, 20000, {what, " matrix load"});
     endtask
 
-    task solve_and_wait(int count, int erased[8], string what);
+    // alone: nothing else has run since EVENT was last cleared
+    task solve_and_wait(int count, int erased[8], string what, bit alone = 1'b0);
       bit ok;
       ok = solve_queue(count, erased);
-      wait_event(32'h0000_0202, 3000, {what, " solve"});
+      wait_event(32'h0000_0202, 3000, {what, " solve"}, alone ? (ok ? 32'h0000_0002 : 32'h0000_0200) : 32'h0);
     endtask
 
     function int first_window_boundary(int tiles);
@@ -1162,7 +1165,7 @@ package rs_tb_env_pkg;
         model.stage_cauchy(k, m);
         load_and_wait(what);
       end
-      solve_and_wait(count, erased, what);
+      solve_and_wait(count, erased, what, 1'b1);
       note($sformatf("%s: pivots %0d %0d %0d %0d %0d %0d %0d %0d", what, model.pivot_row[0], model.pivot_row[1], model.pivot_row[2],
                      model.pivot_row[3], model.pivot_row[4], model.pivot_row[5], model.pivot_row[6], model.pivot_row[7]));
       survivors(strips, k + m, erased, count);
@@ -1524,6 +1527,19 @@ package rs_tb_env_pkg;
       wait_core(300);
       ready_hold_low = 1'b0;
       check_idle("ready held low");
+
+      // a tile offered before its pass is pushed fills the two-word input
+      // buffer and then waits
+      pusher_pause = 1'b1;
+      strips.delete();
+      strips.push_back(rand_range(0, 511));
+      run_pass(strips, rows, 0, 1'b0, 1'b0, 450, 511, rand32());
+      stream_queue[find_word(cur_tag, 0)].wait_gate = 0;
+      wait_core(300);
+      if (pass_in_words[cur_tag] != 2) fail($sformatf("%0d words taken before their pass was pushed, expected 2",
+                                                     pass_in_words[cur_tag]));
+      pusher_pause = 1'b0;
+      check_idle("tile ahead of its pass");
       note($sformatf("pipeline latency L = %0d", latency));
     endtask
 
@@ -1620,6 +1636,29 @@ package rs_tb_env_pkg;
 
       // solve_abort with no solve does nothing
       apb_write(REG_CTRL, 32'h1);
+    endtask
+
+    // read, write and read of one matrix word, gap apb_pclk cycles apart
+    task bank_series(int gap, string what);
+      bit [63:0] written;
+      int bank;
+      int address;
+      bank = rand_range(0, 7);
+      address = rand_range(0, 127);
+      written = {rand32(), rand32()};
+      apb_write(REG_BANK_ADDR, {21'h0, 3'(bank), 1'b0, 7'(address)});
+      apb_write(REG_BANK_WDATA_LO, written[31:0]);
+      apb_write(REG_BANK_WDATA_HI, written[63:32]);
+      for (int command = 0; command < 3; command++) begin
+        if (command != 0) wait_apb(gap);
+        apb_xfer(1'b1, REG_BANK_CMD, (command == 1) ? 32'h1 : 32'h0, 4'hF);
+        if (apb_slverr) fail($sformatf("%s: BANK_CMD %0d refused", what, command));
+      end
+      for (int i = 0; i < 4; i++) model.matrix[bank][4 * address + i] = written[16 * i +: 16];
+      model.state = STATE_INVALID;
+      apb_expect(REG_BANK_RDATA_LO, 32'hFFFF_FFFF, written[31:0], what);
+      apb_expect(REG_BANK_RDATA_HI, 32'hFFFF_FFFF, written[63:32], what);
+      check_bank(bank, address, what);
     endtask
 
     task test_errors();
@@ -1837,6 +1876,19 @@ package rs_tb_env_pkg;
       range_list(strips, 0, 1);
       run_pass(strips, 1, 0, 1'b1, 1'b0, 0, 13, rand32());
       check_idle("pass after a bank write");
+
+      // BANK_CMD back to back at the nominal clock, then with core_clk slowed
+      // below apb_pclk so that the core takes each command one or more
+      // apb_pclk cycles after its request, as an asynchronous crossing allows
+      for (int gap = 0; gap < 4; gap++) bank_series(gap, $sformatf("bank commands %0d cycles apart", gap));
+      core_high_ps = 6650;
+      core_low_ps = 6650;
+      wait_core(4);
+      for (int series = 0; series < 6; series++) bank_series(series % 2, "bank commands on a slow core_clk");
+      core_high_ps = (period_ps + 1) / 2;
+      core_low_ps = period_ps - core_high_ps;
+      wait_core(4);
+      check_idle("back-to-back bank commands");
     endtask
 
     // ========================================================================
@@ -1955,15 +2007,16 @@ package rs_tb_env_pkg;
       apb_write(REG_MBIST_CTRL, 32'h1);
       wait_status(32'h0000_0040, 32'h0000_0040, 50, {what, " start"});
       start = core_cycle;
-      wait_event(32'h0000_0004, 20000, what);
+      wait_event(32'h0000_0004, 20000, what, 32'h0000_0004);
       note($sformatf("%s: MBIST done within %0d cycles of STATUS.mbist_busy", what, core_cycle - start));
       apb_read(REG_MBIST_RESULT, value);
       if (value != expected) fail($sformatf("%s: MBIST_RESULT 0x%08h, expected 0x%08h", what, value, expected));
       model.state = STATE_INVALID;
     endtask
 
-    // fault sites from +sram_fault: u_slice<s>.u_bank<b>, u_solver.u_bank<r>,
-    // or u_bank<b>.u_macro alone, which names bank b of all four slices
+    // fault sites from +sram_fault and +sram_coupling0 to 3: u_slice<s>.u_bank<b>,
+    // u_solver.u_bank<r>, or u_bank<b>.u_macro alone, which names bank b of
+    // all four slices
     function bit [31:0] fault_mask_of(string suffix);
       int slice;
       int bank;
@@ -1999,12 +2052,25 @@ package rs_tb_env_pkg;
 
       apb_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT before any test");
 
+      fault_mask = 32'h0;
       if ($value$plusargs("sram_fault=%s", suffix)) begin
         fault_mask = fault_mask_of(suffix);
         if (fault_mask == 32'h0) abort_run({"cannot tell the SRAM of +sram_fault=", suffix});
-        run_mbist(32'h8000_0000 | fault_mask, {"MBIST with a fault in ", suffix});
-        run_mbist(32'h8000_0000 | fault_mask, "second MBIST with the fault");
-        check_idle("MBIST with a fault");
+      end
+      for (int k = 0; k < 4; k++) begin
+        string text;
+        bit [31:0] site;
+        if (!$value$plusargs($sformatf("sram_coupling%0d=%%s", k), text)) continue;
+        suffix = text;
+        for (int i = text.len() - 1; i >= 0; i--) if (text.getc(i) == ":") suffix = text.substr(0, i - 1);
+        site = fault_mask_of(suffix);
+        if (site == 32'h0) abort_run($sformatf("cannot tell the SRAM of +sram_coupling%0d=%s", k, text));
+        fault_mask |= site;
+      end
+      if (fault_mask != 32'h0) begin
+        run_mbist(32'h8000_0000 | fault_mask, $sformatf("MBIST with faults in SRAMs 0x%06h", fault_mask));
+        run_mbist(32'h8000_0000 | fault_mask, "second MBIST with the faults");
+        check_idle("MBIST with faults");
         return;
       end
 
@@ -2297,11 +2363,12 @@ package rs_tb_env_pkg;
     endtask
 
     // resets in random states: a pass, a drain, a load, a solve, MBIST, a
-    // full queue, and a reset that follows another soon after its release
+    // full queue, a reset that follows another soon after its release, and
+    // a bank read that waits for the end of MBIST
     task reset_states(int which);
       int strips[$];
       int erased [8];
-      for (int scenario = 0; scenario < 7; scenario++) begin
+      for (int scenario = 0; scenario < 8; scenario++) begin
         int gate;
         int hold_tag;
         int extended;
@@ -2357,6 +2424,17 @@ package rs_tb_env_pkg;
             reset_now(which);
             wait_core(rand_range(0, 12));
           end
+          7: begin
+            int setups;
+            apb_write(REG_MBIST_CTRL, 32'h1);
+            wait_status(32'h0000_0040, 32'h0000_0040, 50, "MBIST before reset");
+            setups = apb_setup_count;
+            fork
+              apb_xfer(1'b1, REG_BANK_CMD, 32'h0, 4'hF);
+            join_none
+            while (apb_setup_count == setups) #0.05;
+            wait_apb(rand_range(2, 20));
+          end
           default: begin
             for (int p = 0; p < 5; p++) begin
               strips.delete();
@@ -2400,7 +2478,7 @@ package rs_tb_env_pkg;
           apb_expect(REG_BANK_ADDR, 32'hFFFF_FFFF, 32'h0, "BANK_ADDR after the APB reset");
           case (scenario)
             3: wait_status(32'h0000_0008, 32'h0, 400, "solve across the APB reset");
-            4: begin
+            4, 7: begin
               wait_status(32'h0000_0040, 32'h0, 400, "MBIST across the APB reset");
               model.state = STATE_INVALID;
             end
@@ -2439,6 +2517,7 @@ package rs_tb_env_pkg;
           wait_core_out_of_reset();
           check_idle($sformatf("both resets in state %0d", scenario));
         end
+        if (scenario == 7) bank_series(0, "bank commands after a reset that cut a bank read");
         gap_percent = 0;
         apb_write(REG_IRQ_ENABLE, 32'h0);
       end
