@@ -4,8 +4,14 @@
 
 source flow/common.tcl
 
-set design $build/4_place.odb
-set report $build/reports/check_floorplan.txt
+# STAGE picks a later database, such as 7_final for the pins of the final
+# layout, and REPORT moves the report.
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set design $build/$stage.odb
+set report $build/reports/[expr {$stage eq "4_place" ? "check_floorplan" : "check_floorplan_$stage"}].txt
+if {[info exists ::env(REPORT)]} {
+  set report $::env(REPORT)
+}
 set failures 0
 set lines {}
 
@@ -197,7 +203,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {![string match TAPCELL* [$master getName]]} {
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
