@@ -155,23 +155,77 @@ $(1)-route: $(1)-cts
 	$$(call stage,$(1),6_route,build/$(1)/6_route.odb,\
 	  build/$(1)/5_cts.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/route.tcl),,\
 	  $$(call OPENROAD,$(1),flow/route.tcl))
+
+# Repair on extracted parasitics, as an ECO on the routed database.
+.PHONY: $(1)-eco $(1)-final $(1)-gds
+$(1)-eco: $(1)-route
+	$$(call stage,$(1),7_eco,build/$(1)/7_eco.odb,\
+	  build/$(1)/6_route.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/eco.tcl),,\
+	  $$(call OPENROAD,$(1),flow/eco.tcl))
+
+$(1)-final: $(1)-eco
+	$$(call stage,$(1),7_final,build/$(1)/7_final.odb,\
+	  build/$(1)/7_eco.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/final.tcl),,\
+	  $$(call OPENROAD,$(1),flow/final.tcl))
+
+# Hand-off views: timing views a corner a session, and the LEF.
+.PHONY: $(1)-abstract $(1)-views
+$(1)-abstract: $(1)-final
+	$$(call stage,$(1),abstract,build/$(1)/abstract/$(1).lef,\
+	  build/$(1)/7_final.odb build/$(1)/7_final.spef $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/abstract.tcl),,\
+	  $$(call OPENROAD,$(1),flow/abstract.tcl))
+
+$(1)-views: $(1)-gds $(1)-abstract
+
+$(1)-gds: $(1)-final $$(GDS_NEEDS_$(1))
+	$$(call stage,$(1),7_gds,build/$(1)/7_final.gds,\
+	  build/$(1)/7_final.def $$(STREAM_LEFS_$(1)) $$(STREAM_GDS_$(1)),,\
+	  $$(call STREAM,$(1)))
 endef
 
-# The top reads the placed slice's abstract.
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The kit's SRAM views have no layout, so their cells stay empty. The
+# technology file names its LEFs relative to the DEF's folder.
+KIT_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS  := $(FLOW_HOME)/platforms/asap7/gds
+STREAM_LEFS_rs_slice  := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+                         $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(KIT_LEF)/fakeram7_64x256.lef
+STREAM_LEFS_rs_engine := $(STREAM_LEFS_rs_slice) $(KIT_LEF)/fakeram7_128x64.lef \
+                         build/rs_slice/abstract/rs_slice.lef
+STREAM_GDS_rs_slice   := $(foreach vt,R L SL,$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_GDS_rs_engine  := $(STREAM_GDS_rs_slice) build/rs_slice/7_final.gds
+GDS_NEEDS_rs_engine   := rs_slice-gds
+
+PYTHON_EXE ?= python3
+STREAM = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+           --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+           --output build/$(1)/klayout.lyt \
+           --lef-files $(STREAM_LEFS_$(1)) \
+           --reference-dir build/$(1) && \
+         GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+           -rd design_name=$(1) \
+           -rd in_def=build/$(1)/7_final.def \
+           -rd in_files="$(STREAM_GDS_$(1))" \
+           -rd seal_file="" \
+           -rd out_file=build/$(1)/7_final.gds \
+           -rd tech_file=build/$(1)/klayout.lyt \
+           -rd layer_map="" \
+           -r $(FLOW_HOME)/util/def2stream.py
+
+# The top reads the finished slice's abstract.
 FLOORPLAN_NEEDS_rs_engine := rs_slice-abstract
 ABSTRACT_FILES_rs_engine  := build/rs_slice/abstract/rs_slice.lef \
                              $(foreach corner,ss tt ff,build/rs_slice/abstract/rs_slice_$(corner).lib)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: rs_slice-abstract
-rs_slice-abstract: rs_slice-place
-	$(call stage,rs_slice,abstract,build/rs_slice/abstract/rs_slice.lef,\
-	  build/rs_slice/4_place.odb $(FLOW_SDC_rs_slice) $(call script_inputs,flow/abstract.tcl),,\
-	  $(call OPENROAD,rs_slice,flow/abstract.tcl))
-
-.PHONY: synth place check
+.PHONY: synth place check views
 synth: $(addsuffix -synth,$(LEVELS))
+views: $(addsuffix -views,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
 
@@ -183,24 +237,74 @@ SIGNOFF         := signoff run -j $(THREADS)
 EARLY_rs_slice  := build/rs_slice/4_place.odb
 EARLY_rs_engine := build/rs_engine/1_synth.v
 
-.PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) $(addprefix report-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
 early-rs_slice: rs_slice-check
 early-rs_engine: rs_engine-synth
 $(addprefix early-,$(LEVELS)): early-%:
 	$(SIGNOFF) signoff/$*.toml --early $(EARLY_$*)
 
-# The top's level check reads the slice's own run.
-signoff-rs_engine: signoff-rs_slice
+# The top's level check reads the slice's own run, so make signoff runs the
+# slice first.
+signoff-rs_slice: rs_slice-views
+signoff-rs_engine: rs_engine-views
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) signoff/$*.toml
 
-.PHONY: function early signoff
+# --------------------------------------------------------------------------
+# Own checks on the final layouts
+# --------------------------------------------------------------------------
+
+# Vt share, utilization, clock arrivals and clock slew on sign-off's
+# parasitics, in both modes, and the floorplan targets on the final
+# database. They read the level's sign-off run, and fail where it is
+# missing.
+LEVEL_ENV = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS)
+$(addprefix report-,$(LEVELS)): report-%:
+	status=0; \
+	for mode in func shift; do \
+	  $(call LEVEL_ENV,$*) MODE=$$mode SPEF_DIR=build/signoff/$*/parasitics \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/final_report.tcl || status=1; \
+	done; \
+	$(call LEVEL_ENV,$*) STAGE=7_final \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Scan shift through every chain, and the four-state reset check, on the
+# final netlists.
+BLOCK_NETLISTS_rs_engine := build/rs_slice/7_final.v
+.PHONY: $(addprefix scan-,$(LEVELS)) xcheck
+$(addprefix scan-,$(LEVELS)): scan-%:
+	scripts/scan_shift.sh -w build/$*/scan_shift $* build/$*/7_final.v $(BLOCK_NETLISTS_$*)
+
+xcheck:
+	scripts/reset_xcheck.sh -w build/rs_engine/reset_xcheck build/rs_engine/7_final.v build/rs_slice/7_final.v
+
+# Flat timing of the top with the four slices, on sign-off's netlists and
+# parasitics.
+.PHONY: flat
+flat:
+	status=0; \
+	for mode in func shift; do \
+	  MODE=$$mode THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: function early signoff own
 function: $(addprefix function-,$(LEVELS))
 early:    $(addprefix early-,$(LEVELS))
-signoff:  $(addprefix signoff-,$(LEVELS))
+own:      $(addprefix report-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck flat
+
+# A failed level does not stop the rest: every check runs once.
+signoff:
+	status=0; \
+	for target in signoff-rs_slice signoff-rs_engine report-rs_slice report-rs_engine \
+	              scan-rs_slice scan-rs_engine xcheck flat; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -1,5 +1,5 @@
 # ==========================================================================
-# abstract.tcl -- slice LEF and timing views from placement
+# abstract.tcl -- LEF and timing views of the final layout
 # ==========================================================================
 
 # A timing view is written in a session that holds its corner alone. With
@@ -11,35 +11,38 @@ if {![info exists ::env(CORNERS)]} {
   }
 } else {
   source flow/common.tcl
-  load_design $build/4_place.odb
-  file mkdir $abstract
+  load_design $build/7_final.odb
+  set views  $build/abstract
   set corner $corners
+  file mkdir $views
+  read_spef -corner $corner $build/7_final.spef
 
   # The views are timed from ideal input edges, because the driver at the
   # top is counted there. The SDC's set_driving_cell is skipped for this.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
   read_sdc $sdc_file
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
 
-  estimate_parasitics -placement
-  set view $abstract/rs_slice_$corner.lib
-  write_timing_model -library_name rs_slice_$corner -cell_name rs_slice $view.part
+  set view $views/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $view.part
 
   set handle [open $view w]
-  puts $handle "/* rs_slice_$corner.lib -- timing view of rs_slice at the $corner corner */"
-  puts $handle "/* Estimate from placement: ideal clocks and placement parasitics. */"
+  puts $handle "/* ${level}_$corner.lib -- timing view of $level at the $corner corner */"
+  puts $handle "/* From the routed layout with extracted parasitics and the built tree. */"
+  puts $handle "/* Estimate: the SRAMs have a typical view only. */"
   puts -nonewline $handle [read [open $view.part]]
   close $handle
   file delete $view.part
 
   if {$corner eq "ss"} {
-    set lef $abstract/rs_slice.lef
+    set lef $views/$level.lef
     write_abstract_lef -bloat_occupied_layers $lef.part
     set handle [open $lef w]
-    puts $handle "# rs_slice.lef -- abstract of rs_slice"
-    puts $handle "# Estimate from placement: obstructions cover every layer in use."
+    puts $handle "# $level.lef -- abstract of $level"
+    puts $handle "# Obstructions cover every layer in use."
     puts -nonewline $handle [read [open $lef.part]]
     close $handle
     file delete $lef.part

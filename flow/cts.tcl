@@ -21,13 +21,21 @@ set db      [ord::get_db]
 # The tree builder puts the banks on a macro tree of their own, clocked well
 # ahead of the flops. Their clock pins are taken off the net here and hung
 # on the register tree once it is built.
-set banks {}
+set banks  {}
+set slices {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fakeram* [$master getName]]} {
     set pin [$inst findITerm clk]
     lappend banks [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+  } else {
+    set pin [$inst findITerm core_clk]
+    lappend slices [list $inst [$pin getNet]]
   }
+  $pin disconnect
 }
 
 # --------------------------------------------------------------------------
@@ -121,6 +129,39 @@ foreach entry $banks {
   $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
   $buffer setPlacementStatus PLACED
   lappend bank_buffers [list [$inst getName] [$nearest getName] [microns $distance]]
+}
+
+# --------------------------------------------------------------------------
+# Slices from the root
+# --------------------------------------------------------------------------
+
+# A slice's own tree is about as deep as the top's, so each slice clock pin
+# is fed from the clock port's net by one buffer of its own, placed beside
+# the pin. The slice registers then see about the same insertion delay as
+# the top's registers.
+set slice_buffers {}
+foreach entry $slices {
+  lassign $entry inst net
+  set pin   [$inst findITerm core_clk]
+  set box   [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set name   "[$inst getName]_clkbuf"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+  set leaf   [odb::dbNet_create $block "${name}_net"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+
+  # Outside the slice, on the side of its clock pin.
+  set slice_box [$inst getBBox]
+  set side [expr {2 * $pin_x < [$slice_box xMin] + [$slice_box xMax] ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$slice_box xMin] : [$slice_box xMax]}]
+  $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend slice_buffers [$inst getName]
 }
 
 detailed_placement

@@ -35,17 +35,16 @@ timing_summary $reports/6_route_grt_timing.rpt "After global route, before repai
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------
 
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -setup_margin 5
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
-  global_connect
-  estimate_parasitics -global_routing
-}
+# Extracted wires into the bank pins came out 35 ps slower than their
+# global-route estimate on the first routed slice, so setup is repaired
+# here with that margin whatever the slack.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 35
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+estimate_parasitics -global_routing
 timing_summary $reports/6_route_grt_repaired.rpt "After global route and repair"
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \

@@ -12,7 +12,8 @@ table, with its record. Timing is at the SS corner with 5% OCV and 28 ps
 uncertainty, and before the clock tree the clocks are ideal. Hold is the
 worst of SS and FF once the tree is built. The route row gives timing on
 global-route parasitics and the detailed router's violation count. DRC is
-not run before routing.
+not run before routing. The ECO and sign-off rows are on extracted
+parasitics, and their DRC count is the router's and sign-off's.
 
 ==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
 Level       Commit     Stage     WNS ps  TNS ps       Hold ps    Overflow    DRC   Area um2   Record
@@ -24,6 +25,9 @@ rs_engine   working    place     -713.6  -11,308      -5.0       0           -- 
 rs_engine   c6e2b80    place     -2.0    -3.5         +1.0       0           --    8,437      2026-12-25-placement-top-pipelined.rst
 rs_slice    42ac6b1    cts       +14.6   0            +12.2      --          --    --         2026-12-25-slice-cts-route.rst
 rs_slice    42ac6b1    route     +2.3    0            +4.4       0           0     --         2026-12-25-slice-cts-route.rst
+rs_slice    bd37106    route     -10.7   -37.4        +6.2       0           0     --         2026-12-25-slice-eco-final.rst
+rs_slice    bd37106    eco       -1.3    -1.3         +7.6       0           0     3,698      2026-12-25-slice-eco-final.rst
+rs_slice    bd37106    signoff   -1.3    -1.3         +6.8       --          0     3,698      2026-12-25-slice-eco-final.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on
