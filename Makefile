@@ -148,7 +148,7 @@ $(1)-check: $(1)-place
 .PHONY: $(1)-cts $(1)-route
 $(1)-cts: $(1)-place
 	$$(call stage,$(1),5_cts,build/$(1)/5_cts.odb,\
-	  build/$(1)/4_place.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/cts.tcl) $$(call script_inputs,flow/cts_slew.tcl),,\
+	  build/$(1)/4_place.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/cts.tcl) $$(call script_inputs,flow/cts_slew.tcl) $$(CTS_NEEDS_$(1)),,\
 	  $$(call OPENROAD,$(1),flow/cts.tcl) && CORNERS=tt $$(call OPENROAD,$(1),flow/cts_slew.tcl))
 
 $(1)-route: $(1)-cts
@@ -215,6 +215,9 @@ STREAM = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
            -rd tech_file=build/$(1)/klayout.lyt \
            -rd layer_map="" \
            -r $(FLOW_HOME)/util/def2stream.py
+
+# The top's tree balances the slices with their own insertion delay.
+CTS_NEEDS_rs_engine := build/rs_slice/reports/5_cts_latency.rpt
 
 # The top reads the finished slice's abstract.
 FLOORPLAN_NEEDS_rs_engine := rs_slice-abstract

@@ -135,33 +135,59 @@ foreach entry $banks {
 # Slices from the root
 # --------------------------------------------------------------------------
 
-# A slice's own tree is about as deep as the top's, so each slice clock pin
-# is fed from the clock port's net by one buffer of its own, placed beside
-# the pin. The slice registers then see about the same insertion delay as
-# the top's registers.
+# Each slice clock pin gets a buffer of its own beside the pin. The slices
+# take their clock from a trunk of their own: a buffer under the clock
+# port, and one buffer for each row of slice clock pins in the spine
+# between them, so that no wire from the port runs the length of the die.
+# The trunk is lengthened after the tree (below) to balance the slices.
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc clock_buffer {name master input} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 set slice_buffers {}
-foreach entry $slices {
-  lassign $entry inst net
-  set pin   [$inst findITerm core_clk]
-  set box   [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+if {[llength $slices] > 0} {
+  set root_net [lindex $slices 0 1]
+  set port_box [[lindex [$root_net getBTerms] 0] getBBox]
+  set core     [$block getCoreArea]
+  set trunk    [clock_buffer slice_clock_trunk BUFx12_ASAP7_75t_L $root_net]
+  place_beside $trunk [$port_box xMin] [expr {[$core yMax] - [ord::microns_to_dbu 5.0]}]
 
-  set name   "[$inst getName]_clkbuf"
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
-  set leaf   [odb::dbNet_create $block "${name}_net"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  $pin connect $leaf
+  set rows {}
+  foreach entry $slices {
+    set box [[[lindex $entry 0] findITerm core_clk] getBBox]
+    dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] [lindex $entry 0]
+  }
+  set row_index 0
+  dict for {pin_y row_slices} $rows {
+    set row [clock_buffer slice_clock_row$row_index BUFx12_ASAP7_75t_L [[$trunk findITerm Y] getNet]]
+    place_beside $row [$port_box xMin] $pin_y
+    incr row_index
 
-  # Outside the slice, on the side of its clock pin.
-  set slice_box [$inst getBBox]
-  set side [expr {2 * $pin_x < [$slice_box xMin] + [$slice_box xMax] ? -1 : 1}]
-  set edge [expr {$side < 0 ? [$slice_box xMin] : [$slice_box xMax]}]
-  $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend slice_buffers [$inst getName]
+    foreach inst $row_slices {
+      set pin   [$inst findITerm core_clk]
+      set box   [$pin getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set buffer [clock_buffer "[$inst getName]_clkbuf" BUFx12_ASAP7_75t_L [[$row findITerm Y] getNet]]
+      $pin connect [[$buffer findITerm Y] getNet]
+
+      # Outside the slice, on the side of its clock pin.
+      set slice_box [$inst getBBox]
+      set side [expr {2 * $pin_x < [$slice_box xMin] + [$slice_box xMax] ? -1 : 1}]
+      set edge [expr {$side < 0 ? [$slice_box xMin] : [$slice_box xMax]}]
+      place_beside $buffer [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
+      lappend slice_buffers [$inst getName]
+    }
+  }
 }
 
 detailed_placement
@@ -179,6 +205,76 @@ unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
+
+# --------------------------------------------------------------------------
+# Slice balance
+# --------------------------------------------------------------------------
+
+# A slice register should see the top registers' mean arrival at SS, so
+# its clock pin should be reached that much earlier than the slice's own
+# insertion delay, taken from the slice's tree. Delay buffers go ahead of
+# the trunk until the slice pins are no more than half a buffer early.
+proc slice_pin_arrival {names} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach name $names {
+    set vertex [lindex [[get_pins $name/core_clk] vertices] 0]
+    set total  [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk ss] * 1e12}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+if {[llength $slice_buffers] > 0} {
+  set handle [open [file dirname $abstract]/reports/5_cts_latency.rpt]
+  regexp -line {^ss\s+\S+\s+(\S+)} [read $handle] -> slice_latency
+  close $handle
+  set top_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] ss] * 1e12}]
+  set target   [expr {$top_mean - $slice_latency}]
+
+  set delays 0
+  set arrival [slice_pin_arrival $slice_buffers]
+  set step 0.0
+  while {$delays < 12} {
+    set gap [expr {$target - $arrival}]
+    if {$gap < max(10.0, $step / 2)} {
+      break
+    }
+    set trunk_input [[[$block findInst slice_clock_trunk] findITerm A] getNet]
+    set delay [clock_buffer slice_clock_delay$delays BUFx4_ASAP7_75t_L $trunk_input]
+    [[$block findInst slice_clock_trunk] findITerm A] disconnect
+    [[$block findInst slice_clock_trunk] findITerm A] connect [[$delay findITerm Y] getNet]
+    lassign [[$block findInst slice_clock_trunk] getLocation] x y
+    place_beside $delay $x [expr {$y - [ord::microns_to_dbu 1.0] * ($delays + 1)}]
+    incr delays
+    estimate_parasitics -placement
+    set before  $arrival
+    set arrival [slice_pin_arrival $slice_buffers]
+    set step    [expr {$arrival - $before}]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set handle [open $reports/5_cts_slices.rpt w]
+  puts $handle [format "%-32s %8.1f" "top register mean at SS (ps)" $top_mean]
+  puts $handle [format "%-32s %8.1f" "slice insertion at SS (ps)" $slice_latency]
+  puts $handle [format "%-32s %8.1f" "target at slice pins (ps)" $target]
+  puts $handle [format "%-32s %8.1f" "slice pin arrival (ps)" $arrival]
+  puts $handle [format "%-32s %8d" "delay buffers" $delays]
+  close $handle
+  puts [read [open $reports/5_cts_slices.rpt]]
+}
+
+# --------------------------------------------------------------------------
+# Chains by clock arrival
+# --------------------------------------------------------------------------
+
+if {$level eq "rs_engine"} {
+  source flow/scan.tcl
+  source flow/cts_scan.tcl
+  scan_restitch
+  estimate_parasitics -placement
+  timing_summary $reports/5_cts_timing_chains.rpt "After the tree and the chain order, before repair"
+}
 
 # --------------------------------------------------------------------------
 # Timing repair
