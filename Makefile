@@ -106,6 +106,11 @@ $(foreach level,$(LEVELS),$(eval $(call lib_rules,$(level))))
 # Stages of one level
 # --------------------------------------------------------------------------
 
+# The ECO repairs and routes every signal net again. The top's first pass
+# keeps its routed database, since its full reroute is not run yet.
+ECO_REPAIR_rs_slice  := 1
+ECO_REPAIR_rs_engine := 0
+
 define level_rules
 LIBS_$(1) := $(foreach lib,$(KIT_LIBS),$(call lib_copy,$(1),$(lib)))
 
@@ -160,8 +165,8 @@ $(1)-route: $(1)-cts
 .PHONY: $(1)-eco $(1)-final $(1)-gds
 $(1)-eco: $(1)-route
 	$$(call stage,$(1),7_eco,build/$(1)/7_eco.odb,\
-	  build/$(1)/6_route.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/eco.tcl),,\
-	  $$(call OPENROAD,$(1),flow/eco.tcl))
+	  build/$(1)/6_route.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/eco.tcl),ECO_REPAIR=$$(ECO_REPAIR_$(1)),\
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) $$(call OPENROAD,$(1),flow/eco.tcl))
 
 $(1)-final: $(1)-eco
 	$$(call stage,$(1),7_final,build/$(1)/7_final.odb,\
@@ -331,9 +336,9 @@ print-ci-targets:
 
 # Committed: doc/figures/*.png are written by scripts/picture.tcl.
 .PHONY: figures
-figures: rs_slice-place rs_engine-place
+figures: rs_slice-final rs_engine-final
 	for level in $(LEVELS); do \
-	  LEVEL=$$level STAGE=4_place PICTURE=doc/figures/$${level}_place.png WIDTH=1600 \
+	  LEVEL=$$level STAGE=7_final PICTURE=doc/figures/$${level}_final.png WIDTH=900 \
 	    openroad -exit -no_splash scripts/picture.tcl; \
 	done
 

@@ -390,23 +390,47 @@ closed at SS (0.63 V, 100 C) with 5% OCV. Hold is closed at SS and at FF
 5.3 Clock structure
 -------------------
 
-The clock trees are to be built. The plan is as follows.
+The trees are built by the flow's clock-tree stage (flow/cts.tcl) on
+LVT buffers (BUFx4, BUFx8 and BUFx12) in clusters of up to 16 sinks within
+30 um, with clock wires estimated on M5. The structure is as follows.
 
-* core_clk enters on the north edge at the spine. Its trunk runs down the
-  spine to the stream registers at the south end, with branches to the
-  solver, the sequencer and the four slice clock pins on the spine-facing
-  edges.
-* Each slice builds its own tree from its clock pin. Its insertion delay is
-  carried in the slice's Liberty, and the top tree balances its repeater
-  registers against the slices' port registers, because those paths cross
-  the boundary in one cycle.
-* The stream registers at the pins get a short branch, since their clock
-  latency counts against the 579 ps left to the output paths
-  (section 10.1).
-* Clock gates (rs_clock_gate) stand next to the register groups they gate.
-  Clock buffers are spread out and kept off the densest XOR rows where
-  possible, because buffers bunched over the GF arrays deepen the IR drop.
-* apb_pclk has its own small tree at the north end of the spine.
+* Each slice builds its own tree from its clock pin. The clock pins of
+  the four accumulator banks are taken off the net before the tree is
+  built, and each bank then gets a buffer of its own beside its pin, fed
+  from the same net as the nearest leaf buffer of the ungated register
+  tree, so that the banks are clocked with the flip-flops around them.
+* In the top, core_clk enters on the north edge. The tree builder builds
+  the register tree of the top, with the clock gates (rs_clock_gate) on
+  its macro tree. The eight matrix banks are hung on the register tree in
+  the same way as the slice banks.
+* The slices take their clock from a trunk of their own: a buffer under
+  the clock port, one buffer in the spine for each row of slice clock
+  pins, and a buffer beside each slice clock pin. The trunk is lengthened
+  by delay buffers until the slice registers see the top registers' mean
+  arrival at SS, counting the slice's own insertion delay. With the slice
+  at 256 ps, the target at the slice pins is 177 ps and the built trunk
+  gives 195 ps, so no delay buffer is needed.
+* apb_pclk has its own tree over the host port at the north end of the
+  spine.
+* Once the tree is built, each scan chain keeps its flip-flops and its
+  ends, and takes the flip-flops in order of falling clock arrival, leaf
+  net by leaf net, so that shift paths launch no earlier than they
+  capture (section 7.1).
+
+The built trees are given in the following table, at SS with placement
+parasitics after the tree stage (commit 6443100 for the top).
+
+=============================  ================  ================
+Item                           rs_slice          rs_engine
+=============================  ================  ================
+register arrival, mean         256 ps            431 ps
+register arrival, spread       52 ps             339 ps
+slice pin arrival              --                195 ps
+clock buffers                  213               1,444
+=============================  ================  ================
+
+The top's spread comes from the clock gates' branches, which the tree
+builder balances only coarsely. It costs hold buffers, not timing.
 
 If the constraints limit the slew on clock paths, the slew is measured on
 the final layout at every clock-tree pin in each corner and mode, and the
@@ -484,19 +508,24 @@ falling and falls within 4 Tc + 4 Ta (43.8 ns) of it rising.
 Full scan is used, with scan flip-flops throughout and clock gates opened
 by ``scan_en`` on their test enable. Each domain has its own chains, and
 no chain crosses domains. The top has 10 chains, which are listed in the
-following table, with their lengths in flip-flops from the first
-placement (a slice chain holds 1,243).
+following table, with their lengths in flip-flops from the placement of
+commit 6443100 (a slice chain holds 1,243).
 
 =======  ==============================================  ==============
 Chain    Content                                         Length
 =======  ==============================================  ==============
-0 to 7   chain ``2 s + c`` runs through chain ``c`` of   2,430 to 2,431
+0 to 7   chain ``2 s + c`` runs through chain ``c`` of   2,468 to 2,469
          u_slice\ ``s``
-8        core_clk flip-flops of the top                  2,430
-9        apb_pclk flip-flops                             719
+8        core_clk flip-flops of the top                  2,468
+9        apb_pclk flip-flops                             723
 =======  ==============================================  ==============
 
 Each slice has two chains on its ``scan_in`` and ``scan_out`` ports.
+Chains are stitched by location after placement, which sets each chain's
+flip-flops. After the clock tree is built, the top's flip-flops of each
+chain are taken in order of falling clock arrival, leaf net by leaf net,
+because neighbours by location can sit on tree branches up to 190 ps
+apart. A chain never ends on the first stage of a synchronizer.
 
 7.2 MBIST
 ---------
@@ -753,16 +782,28 @@ stream port budget in the block       section 10.1         579 ps       --
 IR drop, slice and top at 1.0 x       section 9.1          0.8%, 1.6%   --
 ====================================  ===================  ===========  ===========
 
-13. Open items
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 4412629, the last RTL change, which took the
+input valid off the ingress clock gates after the first clock tree of the
+top. From the freeze on, the RTL changes only for a reason from a report,
+a review or a failing test, which the commit names. Coverage is measured
+in every CI run from the freeze on.
+
+The floorplan gives the top an outline of 353.214 x 235.44 um, a die area
+of 83,161 um2, with the slices at 132.3 x 111.24 um (14,717 um2). The top
+outline is to be added to the targets as a goal.
+
+14. Open items
 ==============
 
 The following items are open.
 
 * The planned drain overlap (section 3.3) is not built, and the drain
   rule as built awaits design review.
-* The slice budgets of section 10.2 are to be confirmed after the
-  clock trees are built.
 * The pivot broadcast span is to be measured on the routed top.
-* The hand-off views, routing, IR drop and sign-off of both levels are to
-  be built, and RTL freeze is to be declared.
-* The clock trees of section 5.3 are to be built.
+* The slice misses setup at SS by 1.3 ps at one bank write-data pin
+  (signoff/pending).
+* The slice budgets of section 10.2 hold in the slice's own sign-off run,
+  and are to be confirmed by flat timing on the routed top.

@@ -30,6 +30,13 @@ extracted_timing $build/7_eco_before.spef
 timing_summary $reports/7_eco_before.rpt "Routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_before_drv.rpt
 
+# A level whose ECO is switched off passes its routed database on as is.
+if {$::env(ECO_REPAIR) == 0} {
+  write_db $build/7_eco.odb
+  utl::info FLW 511 "ECO repair is off for $level: the routed database is kept."
+  exit
+}
+
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------

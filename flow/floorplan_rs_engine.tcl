@@ -115,3 +115,36 @@ foreach bank $banks {
   set y [expr {round(($stack_south + $level * ($bank_height + $bank_gap)) / $m4_pitch) * $m4_pitch}]
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
 }
+
+# --------------------------------------------------------------------------
+# Channel arms
+# --------------------------------------------------------------------------
+
+# The channel between the north and south slices holds rows only in the
+# spine. The placer had filled both arms with 5,185 cells that belong to
+# the spine's logic, and their wires overflowed the 10.7 um channel in
+# global routing.
+set channel_south 0
+set channel_north inf
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMin] > [$core yMin] + [ord::microns_to_dbu 1.0]} {
+    set channel_north [expr {min($channel_north, [$box yMin])}]
+  } else {
+    set channel_south [expr {max($channel_south, [$box yMax])}]
+  }
+}
+set spine_origin [ord::microns_to_dbu $spine_west]
+set spine_sites  [expr {round(($spine_east - $spine_west) / $site_width)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} {
+    continue
+  }
+  set name   [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $spine_origin $y $orient HORIZONTAL $spine_sites [$row_site getWidth]
+}
