@@ -336,11 +336,13 @@ print-ci-targets:
 
 # Committed: doc/figures/*.png are written by scripts/picture.tcl.
 .PHONY: figures
-figures: rs_slice-final rs_engine-final
-	for level in $(LEVELS); do \
-	  LEVEL=$$level STAGE=7_final PICTURE=doc/figures/$${level}_final.png WIDTH=900 \
-	    openroad -exit -no_splash scripts/picture.tcl; \
-	done
+# The top is pictured after its tree until its routing is finished.
+FIGURE_STAGE_rs_slice  := 7_final
+FIGURE_STAGE_rs_engine := 5_cts
+figures: rs_slice-final rs_engine-cts
+	$(foreach level,$(LEVELS),\
+	  LEVEL=$(level) STAGE=$(FIGURE_STAGE_$(level)) PICTURE=doc/figures/$(level)_$(FIGURE_STAGE_$(level)).png \
+	    WIDTH=1600 openroad -exit -no_splash scripts/picture.tcl &&) true
 
 # --------------------------------------------------------------------------
 # Housekeeping

@@ -141,22 +141,28 @@ and the stitched order is in the final netlist.
 7. Hand-off views
 =================
 
-The hand-off views are listed in the following table. The Makefile is to
-build them for each level (``rs_slice`` and ``rs_engine``) from the final
-routed database.
+The hand-off views are listed in the following table. ``make
+<level>-views`` builds them for each level (``rs_slice`` and
+``rs_engine``) from the final routed database, under ``build/<level>/``.
 
-===============  =======================================================
-View             Content
-===============  =======================================================
-GDS              layout
-LEF              abstract with pins, supply pins and routing
-                 obstructions
-Liberty          timing model in func mode, one file for each corner,
-                 SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-Netlist          final Verilog netlist with scan chains and MBIST
-SPEF             extracted parasitics, one file for each corner
-SDC              constraints, one file for each mode (func and shift)
-===============  =======================================================
+===============  ================================  ===================================
+View             File                              Content
+===============  ================================  ===================================
+GDS              ``7_final.gds``                   layout, with the kit's cells; the
+                                                   SRAM cells are empty
+LEF              ``abstract/<level>.lef``          abstract with pins, supply pins and
+                                                   obstructions over every layer in use
+Liberty          ``abstract/<level>_<c>.lib``      timing model in func mode at SS,
+                                                   TT and FF (``c`` = ss, tt, ff)
+Netlist          ``7_final.v``                     final Verilog netlist with scan
+                                                   chains and MBIST, without taps and
+                                                   fill
+SPEF             ``7_final.spef``                  extracted parasitics; ASAP7 has one
+                                                   set of extraction rules, so one file
+                                                   serves every corner
+SDC              ``7_final.sdc``, constraints/     constraints as the flow read them
+                                                   (func), and the mode SDCs
+===============  ================================  ===================================
 
 Each Liberty view is written in a session with its corner alone, from
 constraints without a driving cell on the clock port, so that the

@@ -13,22 +13,28 @@ uncertainty, and before the clock tree the clocks are ideal. Hold is the
 worst of SS and FF once the tree is built. The route row gives timing on
 global-route parasitics and the detailed router's violation count. DRC is
 not run before routing. The ECO and sign-off rows are on extracted
-parasitics, and their DRC count is the router's and sign-off's.
+parasitics, and their DRC count is the router's and sign-off's. The top's
+route row counts the detailed router's violations after its first pass,
+in a route that did not finish.
 
-==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
-Level       Commit     Stage     WNS ps  TNS ps       Hold ps    Overflow    DRC   Area um2   Record
-==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
-rs_slice    6231c95    synth     --      --           --         --          --    3,251      2026-12-25-synthesis-sizing.rst
-rs_engine   6231c95    synth     --      --           --         --          --    7,188      2026-12-25-synthesis-sizing.rst
-rs_slice    6231c95    place     +7.2    0            -9.3       0           --    3,421      2026-12-25-placement-first.rst
-rs_engine   working    place     -713.6  -11,308      -5.0       0           --    --         2026-12-25-placement-first.rst
-rs_engine   c6e2b80    place     -2.0    -3.5         +1.0       0           --    8,437      2026-12-25-placement-top-pipelined.rst
-rs_slice    42ac6b1    cts       +14.6   0            +12.2      --          --    --         2026-12-25-slice-cts-route.rst
-rs_slice    42ac6b1    route     +2.3    0            +4.4       0           0     --         2026-12-25-slice-cts-route.rst
-rs_slice    bd37106    route     -10.7   -37.4        +6.2       0           0     --         2026-12-25-slice-eco-final.rst
-rs_slice    bd37106    eco       -1.3    -1.3         +7.6       0           0     3,698      2026-12-25-slice-eco-final.rst
-rs_slice    bd37106    signoff   -1.3    -1.3         +6.8       --          0     3,698      2026-12-25-slice-eco-final.rst
-==========  =========  ========  ======  ===========  =========  ==========  ====  =========  ===========================================
+==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
+Level       Commit     Stage     WNS ps  TNS ps       Hold ps    Overflow    DRC     Area um2   Record
+==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
+rs_slice    6231c95    synth     --      --           --         --          --      3,251      2026-12-25-synthesis-sizing.rst
+rs_engine   6231c95    synth     --      --           --         --          --      7,188      2026-12-25-synthesis-sizing.rst
+rs_slice    6231c95    place     +7.2    0            -9.3       0           --      3,421      2026-12-25-placement-first.rst
+rs_engine   working    place     -713.6  -11,308      -5.0       0           --      --         2026-12-25-placement-first.rst
+rs_engine   c6e2b80    place     -2.0    -3.5         +1.0       0           --      8,437      2026-12-25-placement-top-pipelined.rst
+rs_slice    42ac6b1    cts       +14.6   0            +12.2      --          --      --         2026-12-25-slice-cts-route.rst
+rs_slice    42ac6b1    route     +2.3    0            +4.4       0           0       --         2026-12-25-slice-cts-route.rst
+rs_slice    bd37106    route     -10.7   -37.4        +6.2       0           0       --         2026-12-25-slice-eco-final.rst
+rs_slice    bd37106    eco       -1.3    -1.3         +7.6       0           0       3,698      2026-12-25-slice-eco-final.rst
+rs_slice    bd37106    signoff   -1.3    -1.3         +6.8       --          0       3,698      2026-12-25-slice-eco-final.rst
+rs_engine   ac6f53f    cts       -25.7   -25.7        -95.0      --          --      9,809      2026-12-25-top-tree-route.rst
+rs_engine   6443100    cts       -9.7    -9.7         +9.4       --          --      9,427      2026-12-25-top-tree-route.rst
+rs_engine   9492708    cts       +12.6   0            +11.4      --          --      9,344      2026-12-25-top-tree-route.rst
+rs_engine   9492708    route     -53.3   -53.3        +1.7       0           24,125  --         2026-12-25-top-tree-route.rst
+==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on
 an uncommitted working copy of the RTL, before the inverter was pipelined

@@ -11,43 +11,57 @@ eight 128x64 matrix banks, the APB4 register file and MBIST. Four
 hardened column slices `rs_slice` each hold 8 lanes x 4 rows of GF(2^16)
 multiply-accumulate over four 64x256 accumulator banks.
 
-<img src="doc/figures/rs_engine_place.png" width="600" alt="rs_engine after placement">
+<img src="doc/figures/rs_slice_7_final.png" width="420" alt="rs_slice, final layout">
 
-*rs_engine after placement (slices as abstracts in the corners, matrix
-banks in the spine, stream pins on the south edge), from
-`make figures` at commit c6e2b80.*
+*rs_slice final layout (four accumulator banks at the corners, ports on
+the east edge, which faces the top's spine), from `make figures` at
+commit ac6f53f. The top after its clock tree (slices as abstracts in the
+corners, matrix banks in the spine, stream pins on the south edge) is
+doc/figures/rs_engine_5_cts.png, from `make figures` at 9492708.*
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full
-size and placed on their floorplans at the real clock, and the slice has
-a clock tree and detailed routing. The top's tree and routing, GDS,
-hand-off views, IR drop and a whole `signoff run` are open, and every open
-check stands in `signoff/pending` with its reason.
+The design is **not signed off**. The RTL is frozen at commit 4412629
+(doc/specification.rst, section 13). The top outline from the floorplan is
+353.214 x 235.44 um, a die area of 83,161 um2.
+
+- rs_slice is built to GDS and hand-off views by `make rs_slice-views`,
+  and `signoff run signoff/rs_slice.toml` passed every check except setup
+  slack, which misses by 1.3 ps at one bank write-data pin, and the
+  record (runs/2026-12-25-slice-eco-final.rst).
+- rs_engine has its clock tree (setup +12.6 ps, hold +31.1/+11.4 ps at
+  SS/FF after repair) and a global route with no overflow (setup -53.3 ps
+  at one clock-gate enable, hold +18.3/+1.7 ps). Its detailed routing had
+  24,125 violations after the first pass and did not finish in this pass,
+  so it has no GDS, views or sign-off run yet
+  (runs/2026-12-25-top-tree-route.rst).
+- Every miss stands in `signoff/pending` with its figure.
 
 The targets and the measured results are given below. Figures name the
 run that made them and the commit of the sources.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 after routing | slice +2.3 ps after the tree on global-route parasitics, routed with 0 router violations; top -2.0 ps (TNS -3.5 ps) at placement, ideal clocks | `make rs_slice-route` (runs/2026-12-25-slice-cts-route.rst); `make rs_engine-check` at c6e2b80 |
-| Hold at SS and FF | closed | slice +22.1 ps (SS), +4.4 ps (FF) on global-route parasitics after the tree; top not measured | `make rs_slice-route`; 42ac6b1 plus the stage scripts of the next commit |
-| SLVT share | at most 25% of cells | slice 0.4%, top 0.0% at placement | placement reports; c6e2b80 |
-| Stream input and output delay | 330 ps | in the SDC; judged only after routing | open |
-| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | not measured | open |
-| tile_cycles | at most 64 | 64.000 | `signoff run --only bench`, test=workload; c6e2b80 |
-| solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,273 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; c6e2b80 |
-| words_per_cycle | recorded | 0.9924 | test=workload; c6e2b80 |
-| Slice cells | about 24,000 | 23,557 at synthesis (ROWS = 4), 23,439 placed | synthesis; c6e2b80 |
-| Top own cells | about 17,000 | 46,101 at synthesis, 47,487 placed | synthesis; c6e2b80 |
-| Slice utilization | 48% | 46.9% (132.3 x 111.2 um) | floorplan check; c6e2b80 |
-| Top outline | about 3:2, channels at most 12 um | 353.2 x 235.4 um (1.50:1), channels 10.74 um | floorplan check; c6e2b80 |
-| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order | floorplan check; c6e2b80 |
-| Scan | full scan, chains per domain | 10 top chains (8 x 2,469, 723 on apb_pclk), 2 per slice | floorplan check; c6e2b80 |
-| Testbench | every run passes | 12 of 12 runs pass at both levels | `signoff run --only lock,design,bench`; 206d67e |
-| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with two injected faults; netlist simulation open | test=mbist; c6e2b80 |
-| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 27 of 30 and 18 of 20 (206d67e); rs_engine 27 of 30 and 16 of 20 | `signoff run --only mutants`; see runs/2026-12-25-mutants-pivot-map.rst |
-| Coverage | 90% of lines and branches | not measured (from RTL freeze on) | open |
+| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice -1.3 ps at one endpoint (TNS -1.3 ps); top -53.3 ps at global route | `signoff run` rs_slice at ac6f53f; `make rs_engine-route` at 9492708 (global route) |
+| Hold at SS and FF | closed | slice +21.4 ps (SS), +6.8 ps (FF); top +18.3 ps (SS), +1.7 ps (FF) at global route | same runs |
+| SLVT share | at most 25% of cells | slice 0.8%; top not measured on a final layout | `make report-<level>` (scripts/final_report.tcl) |
+| Stream input and output delay | 330 ps | in the SDC; judged by sign-off on the routed top, not run yet | `make rs_engine-route` at 9492708 (global route) |
+| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.431% (3.0 mV); top not run | `signoff run`, ir |
+| Power in the virus window (TT) | recorded | slice 37.45 mW; top not run | `signoff run`, power |
+| tile_cycles | at most 64 | 64 | `signoff run`, bench, test=workload; ac6f53f |
+| solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,272 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; ac6f53f |
+| words_per_cycle | recorded | 0.9924 | test=workload; ac6f53f |
+| Slice cells | about 24,000 | 23,553 at synthesis (ROWS = 4), 26,794 placed in the final layout | `signoff run` rs_slice; ac6f53f |
+| Top own cells | about 17,000 | 46,101 at synthesis; 56,776 after the tree, with 7,728 hold and 1,502 clock buffers | `make rs_engine-route` at 9492708 (global route) |
+| Slice utilization | 48% | 50.6% of the rows in the final layout (132.3 x 111.24 um) | `make report-rs_slice`; ac6f53f |
+| Top outline | about 3:2, channels at most 12 um | 353.21 x 235.44 um (1.500:1), channels 10.74 um | floorplan check; 6443100 and later |
+| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the placed top | `make rs_engine-check`; `make rs_engine-route` at 9492708 (global route) |
+| Clock-pin slew, slice tree | 60 ps at TT | 46.8 ps | `make report-rs_slice`; ac6f53f |
+| Scan | full scan, chains per domain | 2 slice chains of 1,243, shifted through in simulation; 10 top chains (2,468 to 2,469 and 723 on apb_pclk); the top's chains shifted through on the placed top's netlist only | `make scan-<level>` (scripts/scan_shift.sh) |
+| Testbench | every run passes | 12 of 12 runs pass at both levels, on RTL and on the slice's synthesized and final netlists (gatesim) | `signoff run` rs_slice; ac6f53f |
+| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, and on the slice's final netlist; the top's final netlist is not built yet | test=mbist*; `make rs_engine-route` at 9492708 (global route) |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 17 of 20 | `signoff run --only mutants`; 3e60c8a |
+| Coverage | 90% of lines and branches | rs_slice 100% and 100%; rs_engine 99.29% and 98.92% | `signoff run --only coverage`; 3e60c8a |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
 512-bit ingress, egress and read-ahead buffer and the solver's
@@ -59,20 +73,25 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   k tiles and q outputs takes 64 k + 64 q + 11 cycles instead of the
   plan's 64 k + 128. This is an architecture change listed as D1 in
   doc/design_review.rst.
-- The rs_engine mutants left seven survivors, which need better tests:
-  the merged pass event bit, an SRAM
-  chip enable held high, the solver's restore plan, a flush state of the
-  descriptor FIFO, the bank command's write bit and the bank-write hold of
-  the sequencer, besides the slice's idle-cycle write pair.
-- The rs_slice mutants left five survivors, which need better tests: two
-  in the March sequencing of rs_mbist (the fault models of the SRAM
-  simulation cannot see address order), a MBIST stop condition, and the
-  write pair chosen in a cycle without a read, which changes no output.
-- The slice's routed timing has been read only on global-route
-  parasitics, and its FF hold margin is 4.4 ps. The top's tree and
-  routing, GDS, hand-off views, IR drop and the flat timing across the
-  hierarchy are not built yet. The clock-tree script does not yet serve
-  the top (it expects the SRAM clock pin name on every macro).
+- The slice misses setup by 1.3 ps: the MBIST select is one SDFHx1 that
+  drives 1,024 write-data multiplexers.
+- The top's detailed routing is not finished, and the top has no GDS,
+  views, IR drop, flat timing or sign-off run yet. Its egress output gate
+  takes `m_axis_tready` into its enable (-53.3 ps at global route).
+- Mutant survivors that are judged equivalent or out of reach: the
+  slice's idle-cycle write pair, an SRAM chip enable held high (its read
+  data is not captured), the solver's restore read in a write phase
+  without a write, the flush handshake's WAIT state (reached only with
+  APB resets shorter than the specified 9 cycles) and the sequencer's
+  one-cycle hold after a bank write, which the interface does not bound.
+- The errors run slows core_clk to 13.3 ns for six bank command series,
+  below the nominal rate, to show the bank command crossing at a slow
+  core clock.
+- The slice's clock-tree, routing and ECO stages ran on scripts that
+  later took top-only additions (the slice trunk and chain order in
+  flow/cts.tcl, the ECO switch in flow/eco.tcl), so make will run the
+  slice's stages from the tree on again. The slice takes none of the
+  added branches.
 
 ## Layout
 
@@ -84,7 +103,7 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
 | `model/` | reference model in Python (field, Cauchy matrix, Gauss-Jordan, cycle figures) |
 | `constraints/` | SDC per level and mode (func, shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan and scan check, layout pictures |
+| `scripts/` | own checks (floorplan, scan shift, reset X check, flat timing, final-layout report), layout pictures |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, integration notes |
@@ -99,11 +118,20 @@ Verilog, KLayout, Python 3, `jq`, GNU make, and the OpenROAD flow scripts'
 ASAP7 platform at `$FLOW_HOME`.
 
 The test command is `.ci/run` (also `make ci`). It runs `signoff run
---only lock,design,bench` at both levels, the slice flow through
-placement with the floorplan check, and `signoff run --early` on the
-placed slice and on the synthesized top.
+--only lock,design,bench,mutants,coverage` at both levels, the slice flow
+through placement with the floorplan check, and `signoff run --early` on
+the placed slice and on the synthesized top.
 
-Other targets: `make rs_slice-check` and `make rs_engine-check` (synthesis
-to placement and the floorplan check), `make figures`, `make signoff`
-(every check at both levels), and `python3 -m unittest model.test_model`
-for the reference model.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make <level>-check` | synthesis to placement and the floorplan check |
+| `make <level>-views` | the level to GDS and hand-off views: `build/<level>/7_final.{odb,gds,v,spef,sdc}` and `build/<level>/abstract/` (LEF, Liberty at ss, tt and ff) |
+| `make signoff` | `signoff run` at both levels, then the own checks below; every check runs once even after a failure |
+| `make report-<level>` | SLVT share, utilization, clock arrivals and clock-pin slew on sign-off's parasitics, and the floorplan targets on the final database |
+| `make scan-<level>`, `make xcheck` | scan shift through every chain of the final netlists; four-state reset simulation of the top in Icarus |
+| `make flat` | flat timing of the top with the four slice copies in OpenSTA, at SS and FF in both modes |
+| `make figures` | the layout pictures in doc/figures |
+
+`python3 -m unittest model.test_model` runs the reference model's tests.
