@@ -785,11 +785,21 @@ IR drop, slice and top at 1.0 x       section 9.1          0.8%, 1.6%   --
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit 4412629, the last RTL change, which took the
-input valid off the ingress clock gates after the first clock tree of the
-top. From the freeze on, the RTL changes only for a reason from a report,
-a review or a failing test, which the commit names. Coverage is measured
-in every CI run from the freeze on.
+The RTL is frozen at commit 4412629, which took the input valid off the
+ingress clock gates after the first clock tree of the top. From the freeze
+on, the RTL changes only for a reason from a report, a review or a failing
+test, which the commit names. Coverage is measured in every CI run from
+the freeze on.
+
+The changes made after the freeze are listed in the following table.
+
+==============  ==========================================  =====================================
+Module          Change                                      Reason
+==============  ==========================================  =====================================
+rs_egress       output gate opens on a stored word, and     global route of the top: -53.3 ps at
+                ``m_axis_tready`` selects the load          ``u_egress.u_out_gate.u_icg/ENA``
+==============  ==========================================  =====================================
+
 
 The floorplan gives the top an outline of 353.214 x 235.44 um, a die area
 of 83,161 um2, with the slices at 132.3 x 111.24 um (14,717 um2). The top

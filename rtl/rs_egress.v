@@ -142,17 +142,25 @@ module rs_egress #(
   // Output register
   // ------------------------------------------------------------------------
 
+  // The gate opens while a word is stored, and the register loads only on
+  // out_load. m_axis_tready then reaches a multiplexer select, not the gate
+  // enable, since a gate is clocked well ahead of its registers.
   wire out_clk;
+  wire out_open;
+
+  assign out_open = (stored != 3'd0);
 
   rs_clock_gate u_out_gate (
     .clk         (core_clk),
-    .enable      (out_load),
+    .enable      (out_open),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    out_data <= entry_selected;
+    if (out_load) begin
+      out_data <= entry_selected;
+    end
   end
 
   // labels follow the order of the drain: outputs 0 to q-1, words 0 to 63

@@ -22,7 +22,9 @@ doc/figures/rs_engine_5_cts.png, from `make figures` at 9492708.*
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 4412629
-(doc/specification.rst, section 13). The top outline from the floorplan is
+(doc/specification.rst, section 13), and changed once since, for a
+report: the egress output gate no longer takes `m_axis_tready` into its
+enable. That change has not been through the top's flow yet. The top outline from the floorplan is
 353.214 x 235.44 um, a die area of 83,161 um2.
 
 - rs_slice is built to GDS and hand-off views by `make rs_slice-views`,
@@ -76,8 +78,9 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
 - The slice misses setup by 1.3 ps: the MBIST select is one SDFHx1 that
   drives 1,024 write-data multiplexers.
 - The top's detailed routing is not finished, and the top has no GDS,
-  views, IR drop, flat timing or sign-off run yet. Its egress output gate
-  takes `m_axis_tready` into its enable (-53.3 ps at global route).
+  views, IR drop, flat timing or sign-off run yet. The layout in progress
+  predates the egress gate change, whose path missed by 53.3 ps at
+  global route.
 - Mutant survivors that are judged equivalent or out of reach: the
   slice's idle-cycle write pair, an SRAM chip enable held high (its read
   data is not captured), the solver's restore read in a write phase
