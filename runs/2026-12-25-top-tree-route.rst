@@ -99,9 +99,14 @@ pass and left 24,125 violations::
     [INFO DRT-0199]   Number of violations = 24125.
     [INFO DRT-0267] cpu time = 03:50:56, elapsed time = 00:29:39, peak = 23918.52 (MB)
 
-The second pass stood at 13,330 violations at 60% of its work after 17
-minutes when the session's runs ended, so the top has no routed database,
-GDS or sign-off run yet.
+The next passes converged slowly, at about 25 minutes each::
+
+    [INFO DRT-0199]   Number of violations = 24125.    (pass 1)
+    [INFO DRT-0199]   Number of violations = 4449.     (pass 2)
+    [INFO DRT-0199]   Number of violations = 3213.     (pass 3)
+
+The route was stopped in its fourth pass, so the top has no routed
+database, GDS or sign-off run yet.
 
 5. Open
 =======
