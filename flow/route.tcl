@@ -71,7 +71,13 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_route_
 # as signed off.
 set drc_report $reports/6_route_drc.rpt
 set report_step [dict get {rs_slice 0 rs_engine 1} $level]
-detailed_route -output_drc $drc_report -drc_report_iter_step $report_step -verbose 1
+# The top's second route from the spread clock gates stood at 9 violations
+# from its fifth pass on, at three minutes a pass; the router's stock limit
+# of 64 passes would take three more hours. The top stops after 20, and the
+# violations left are listed in the summary below.
+set end_iter [dict get {rs_slice 64 rs_engine 20} $level]
+detailed_route -output_drc $drc_report -drc_report_iter_step $report_step \
+  -droute_end_iter $end_iter -verbose 1
 
 write_db $build/6_route.odb
 
