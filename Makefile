@@ -106,14 +106,17 @@ $(foreach level,$(LEVELS),$(eval $(call lib_rules,$(level))))
 # Stages of one level
 # --------------------------------------------------------------------------
 
-# The ECO repairs and routes every signal net again. The top's first pass
-# keeps its routed database, since its full reroute is not run yet.
+# The ECO's modes are described in flow/eco.tcl. The slice repairs on
+# global-route parasitics and routes again from a fresh global route (1).
+# The top repairs on its extracted parasitics, and routes every signal net
+# again along the guides of an incremental global route (3): routing only
+# the changed nets (2) stopped on an untouched pin (DRT-1231).
 ECO_REPAIR_rs_slice  := 1
-ECO_REPAIR_rs_engine := 0
+ECO_REPAIR_rs_engine := 3
 ECO_SETUP_MARGIN_rs_slice  := 40
 ECO_SETUP_MARGIN_rs_engine := 20
 ECO_SLEW_MARGIN_rs_slice   := 20
-ECO_SLEW_MARGIN_rs_engine  := 10
+ECO_SLEW_MARGIN_rs_engine  := 20
 
 define level_rules
 LIBS_$(1) := $(foreach lib,$(KIT_LIBS),$(call lib_copy,$(1),$(lib)))
@@ -341,10 +344,9 @@ print-ci-targets:
 
 # Committed: doc/figures/*.png are written by scripts/picture.tcl.
 .PHONY: figures
-# The top is pictured after its tree until its routing is finished.
 FIGURE_STAGE_rs_slice  := 7_final
-FIGURE_STAGE_rs_engine := 5_cts
-figures: rs_slice-final rs_engine-cts
+FIGURE_STAGE_rs_engine := 7_final
+figures: rs_slice-final rs_engine-final
 	$(foreach level,$(LEVELS),\
 	  LEVEL=$(level) STAGE=$(FIGURE_STAGE_$(level)) PICTURE=doc/figures/$(level)_$(FIGURE_STAGE_$(level)).png \
 	    WIDTH=1600 openroad -exit -no_splash scripts/picture.tcl &&) true

@@ -26,12 +26,40 @@ proc extracted_timing {spef} {
 }
 
 define_process_corner -ext_model_index 0 X
-extracted_timing $build/7_eco_before.spef
-timing_summary $reports/7_eco_before.rpt "Routed, extracted, before the ECO"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_before_drv.rpt
+proc timing_before {} {
+  global build reports
+  extracted_timing $build/7_eco_before.spef
+  timing_summary $reports/7_eco_before.rpt "Routed, extracted, before the ECO"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_before_drv.rpt
+}
 
-# A level whose ECO is switched off passes its routed database on as is.
-if {$::env(ECO_REPAIR) == 0} {
+# ECO_REPAIR 1 repairs on global-route parasitics and routes every signal
+# net again from a fresh global route (the slice). 2 repairs on the
+# extracted parasitics, keeps every wire that the repair leaves alone and
+# routes only the nets that it changes; 3 repairs as 2 and routes every
+# signal net again along the kept guides (the top). 0 passes the routed
+# database on as it is.
+set mode $::env(ECO_REPAIR)
+if {$mode ni {0 1 2 3}} {
+  utl::error FLW 512 "ECO_REPAIR is $mode: 0, 1, 2 or 3 expected."
+}
+
+# Extraction drops the router's patches from the wires in memory. Where the
+# wires are kept, it runs in a session of its own: on the slice, routing
+# again after an extraction in the same session left 400,000 violations.
+if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
+  timing_before
+  exit
+}
+if {$mode == 1} {
+  timing_before
+} else {
+  set ::env(ECO_EXTRACT_ONLY) 1
+  exec openroad -exit -no_splash -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT_ONLY)
+}
+
+if {$mode == 0} {
   write_db $build/7_eco.odb
   utl::info FLW 511 "ECO repair is off for $level: the routed database is kept."
   exit
@@ -48,28 +76,70 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The repair does not read the extracted parasitics: with only a SPEF it
-# falls back to wire-load models (EST-0027), and saw +10 ps where the
-# extraction read -10 ps. It works on global-route parasitics of the
-# routed placement instead, with a setup margin for their error.
-# Signal wires are taken off first, since the global router skips nets
-# that are routed already and the repair then finds trees that miss pins
-# (RSZ-0074). Every signal net is routed again after the repair.
+# Each signal net is recorded with the pins that it joins, since a pin
+# swap or a removed buffer changes a net's pins without moving a cell.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-global_route
-estimate_parasitics -global_routing
-timing_summary $reports/7_eco_grt.rpt "Routed placement, global-route parasitics"
+if {$mode == 1} {
+  # The repair does not read the extracted parasitics: with only a SPEF it
+  # falls back to wire-load models (EST-0027), and saw +10 ps where the
+  # extraction read -10 ps. It works on global-route parasitics of the
+  # routed placement instead, with a setup margin for their error.
+  # Signal wires are taken off first, since the global router skips nets
+  # that are routed already and the repair then finds trees that miss pins
+  # (RSZ-0074). Every signal net is routed again after the repair.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+  global_route
+  estimate_parasitics -global_routing
+  timing_summary $reports/7_eco_grt.rpt "Routed placement, global-route parasitics"
+  set hold_buffers 10
+} else {
+  # Unchanged nets keep their extracted parasitics; a net that the repair
+  # changes is estimated from placement. The layer adjustments must be
+  # those of the level's route (route.tcl): with others, a trial on the
+  # slice left 1,071 untouched nets broken (checkConnectivity break).
+  set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+  if {$level eq "rs_engine"} {
+    foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/7_eco_before.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+  timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
+  global_route -start_incremental
+  set hold_buffers 2
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers
 
 # Only new and resized cells move in legalization.
 set fixed {}
@@ -87,11 +157,15 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# The changed cells' nets are counted for the record. Incremental global
-# routing was not used: on this database it left stale guides on a
-# buffered port net, and the detailed router stopped on it
-# (checkConnectivity break).
+# The nets of new, resized and moved cells, and nets whose pins changed.
 set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name]
+                            || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq
@@ -101,18 +175,44 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+      dict set touched [$net getName] $net
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-  [dict size $touched] nets touched"
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "ECO: $added cells added, [dict size $touched] nets touched"
 
-timing_summary $reports/7_eco_repaired.rpt "After the repair, global-route and placement parasitics"
+timing_summary $reports/7_eco_repaired.rpt "After the repair, before routing"
 
-global_route -congestion_report_file $reports/7_eco_congestion.rpt
-global_connect
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+if {$mode == 1} {
+  # Incremental global routing was not used here: on the slice it left
+  # stale guides on a buffered port net, and the detailed router stopped
+  # on it (checkConnectivity break).
+  global_route -congestion_report_file $reports/7_eco_congestion.rpt
+  global_connect
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+} else {
+  # Mode 2: every touched net loses its wires, so that it gets fresh guides
+  # and is routed again. On the top, the router then stopped in its third
+  # pass on a pin of an untouched net that it found without access
+  # (DRT-1231), after 40 minutes. Mode 3 therefore routes every signal net
+  # again along the guides that the incremental global route gives.
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+  if {$mode == 3} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
 
 write_db $build/7_eco.odb
 
@@ -129,11 +229,11 @@ if {[file exists $reports/7_eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read [open $reports/7_eco_drc.rpt]]]
 }
 set summary [open $reports/7_eco_summary.rpt w]
-puts $summary [format "%-24s %10d" "cells added" [expr {[llength [$block getInsts]] - [dict size $before]}]]
+puts $summary [format "%-24s %10d" "cells added" $added]
 puts $summary [format "%-24s %10d" "nets touched" [dict size $touched]]
 puts $summary [format "%-24s %10d" "DRC violations" $violations]
 close $summary
 
-foreach report {7_eco_before 7_eco_grt 7_eco_repaired 7_eco_after 7_eco_summary} {
+foreach report {7_eco_before 7_eco_repaired 7_eco_after 7_eco_summary} {
   puts [read [open $reports/$report.rpt]]
 }

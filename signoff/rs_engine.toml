@@ -5,6 +5,10 @@
 include = "signoff/rs_engine.limits.toml"
 design  = "designs/rs_engine.json"
 
+# The top holds four slices' layouts: its decks and proofs run longer than
+# a block's, so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/rs_engine/1_synth.v"
 odb   = "build/rs_engine/7_final.odb"
