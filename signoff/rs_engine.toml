@@ -63,28 +63,32 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 reason = "each reset pin is sampled only by the two-flop synchronizer of its domain"
 
+# Sources are named by their registers in the final netlist, which keeps
+# the RTL's register names.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host.u_queue.u_write_sync.d", "u_host.u_queue.read_gray", "u_host.u_queue.read_count[2]"]
-reason = "Gray-coded queue pointers; the top read bit is shared with the binary count"
+from   = ["u_host.u_queue.write_gray", "u_host.u_queue.write_count[2]", "u_host.u_queue.read_gray"]
+reason = "Gray-coded queue pointers; the top write bit is shared with the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host.u_queue.apb_down", "u_host.u_queue.apb_ack",
-          "u_host.u_queue.core_down", "u_host.u_queue.core_ack"]
-reason = "flush request and acknowledge levels of the reset handshake"
+from   = ["u_host.u_queue.u_apb_flush.request", "u_host.u_queue.u_apb_flush.ack",
+          "u_host.u_queue.u_apb_flush.state[2]",
+          "u_host.u_queue.u_core_flush.request", "u_host.u_queue.u_core_flush.ack",
+          "u_host.u_queue.u_core_flush.state[2]"]
+reason = "flush request, acknowledge and state levels of the reset handshake, one synchronizer bit each"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host.u_event.u_request_sync.d[0]", "u_host.u_event.u_acknowledge_sync.d[0]",
+from   = ["u_host.u_event.request", "u_host.u_event.request_seen",
           "u_host.u_action.toggle",
-          "u_host.u_bank.u_request_sync.d[0]", "u_host.u_bank.u_acknowledge_sync.d[0]"]
+          "u_host.u_bank.request", "u_host.u_bank.acknowledge"]
 reason = "toggle and four-phase handshakes of events, actions and bank accesses"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["status_matrix_valid", "u_sequencer.matrix_state[0]", "u_sequencer.mbist_phase",
-          "u_sequencer.pass_state", "u_sequencer.solve_running", "u_sequencer.solve_waiting"]
+from   = ["u_sequencer.status_valid_q", "u_sequencer.status_mbist_q", "u_sequencer.status_pass_q",
+          "u_sequencer.status_solve_q", "u_sequencer.status_solved_q"]
 to     = ["u_host.u_status_sync.stage1"]
 reason = "STATUS levels, read on APB up to four cycles late"
 
@@ -95,18 +99,19 @@ reason = "queue entries are read only after the synchronized write pointer has p
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host.event_set", "u_host.pass_increment", "u_host.solve_increment", "u_host.mbist_fail"]
+from   = ["u_host.u_event.bundle_flags", "u_host.u_event.bundle_pass", "u_host.u_event.bundle_solve",
+          "u_host.u_event.result_hold"]
 reason = "event bundle and MBIST result, held until the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host.apb_bank_wdata", "u_host.apb_bank_select", "u_host.apb_bank_address",
-          "u_host.u_bank.command_write"]
+from   = ["u_host.u_regs.wdata_high", "u_host.u_regs.wdata_low", "u_host.u_regs.address_bank",
+          "u_host.u_regs.address_word", "u_host.u_bank.command_write"]
 reason = "bank command, held while the synchronized request stands"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host.apb_bank_rdata", "u_host.u_bank.answer_refused"]
+from   = ["u_host.u_bank.answer_rdata", "u_host.u_bank.answer_refused"]
 reason = "bank answer, held while the synchronized acknowledge stands"
 
 # --------------------------------------------------------------------------
@@ -115,9 +120,9 @@ reason = "bank answer, held while the synchronized acknowledge stands"
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pprot", "s_axis_tuser[10]", "s_axis_tuser[11]", "s_axis_tuser[12]",
+names  = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "s_axis_tuser[10]", "s_axis_tuser[11]", "s_axis_tuser[12]",
           "s_axis_tuser[13]", "s_axis_tuser[14]", "s_axis_tuser[15]"]
-reason = "APB protection and the reserved input side-band bits are ignored by definition"
+reason = "APB protection, the byte offset within a register word (doc/interface.rst) and the reserved input side-band bits are ignored by definition"
 
 [[allow]]
 what   = "constant_output"
