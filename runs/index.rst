@@ -43,6 +43,9 @@ rs_engine   7543a77    cts       +19.2   0            +11.9      --          -- 
 rs_engine   7543a77    route     -27.0   -233.9       +1.8       0           30      --         2026-12-25-top-route-layers.rst
 rs_engine   1c563f7    cts       +19.1   0            +11.9      --          --      9,380      2026-12-25-top-route-layers.rst
 rs_engine   1c563f7    route     -18.4   -33.3        +4.6       0           9       --         2026-12-25-top-route-layers.rst
+rs_engine   2b034b5    route     -18.4   -33.3        +4.6       0           0       --         2026-12-25-top-route-eco.rst
+rs_engine   62f8321    eco       -2.0    -2.0         +3.8       0           0       --         2026-12-25-top-route-eco.rst
+rs_engine   62f8321    signoff   -2.0    -2.0         +3.8       --          0       9,431      2026-12-25-top-route-eco.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -12,12 +12,13 @@ hardened column slices `rs_slice` each hold 8 lanes x 4 rows of GF(2^16)
 multiply-accumulate over four 64x256 accumulator banks.
 
 <img src="doc/figures/rs_slice_7_final.png" width="420" alt="rs_slice, final layout">
+<img src="doc/figures/rs_engine_7_final.png" width="420" alt="rs_engine, final layout">
 
-*rs_slice final layout of commit 1a184e3 (four accumulator banks at the
-corners, ports on the east edge, which faces the top's spine). The top
-after its clock tree at commit 1c563f7 (slices as abstracts in the
-corners, matrix banks in the spine, stream pins on the south edge) is
-doc/figures/rs_engine_5_cts.png. Both are drawn by `make figures`.*
+*Left: rs_slice final layout of commit 1a184e3 (four accumulator banks at
+the corners, ports on the east edge, which faces the top's spine). Right:
+rs_engine final layout of commit 62f8321 (slices as abstracts in the
+corners, matrix banks in the spine, stream pins on the south edge). Both
+are drawn by `make figures`.*
 
 ## Status
 
@@ -31,16 +32,21 @@ area of 83,161 um2.
   `SIGNOFF PASS rs_slice` on the layout of commit 1a184e3, and the run is
   recorded in runs/signoff.csv (runs/2026-12-25-slice-eco-margins.rst).
   It is built to GDS and hand-off views by `make rs_slice-views`.
-- rs_engine is **not routed yet**. A first route at commit 7543a77 (with
-  the egress change) was down to 30 detailed-router violations after nine
-  slow passes, all in one window where the tree builder had stacked the
-  40 clock gates of the read-ahead buffer and their trees. The tree stage
-  now spreads those gates (8cd6e2a). The route from that tree, on the
-  signed-off slice's views (1c563f7, 12 threads), read -18.4 ps and hold
-  +18.2/+4.6 ps at global route, and its detailed router was at 9
-  violations after five passes (63 minutes) when the work was landed
-  (runs/2026-12-25-top-route-layers.rst). The top has no GDS, views or
-  sign-off run.
+- rs_engine is **routed to GDS and views but not signed off**. Its route
+  (2b034b5, 12 threads) ended with no router violation; the ECO then
+  repaired slew, setup and hold on the extracted parasitics and routed
+  the top again along the kept guides (62f8321,
+  runs/2026-12-25-top-route-eco.rst). `signoff run
+  signoff/rs_engine.toml` on that layout, with the sign-off
+  configuration of 061a941, gave `SIGNOFF OPEN`: 25 checks pass, among
+  them gate-level simulation of the final netlist (with MBIST), equivalence,
+  RTL match, crossings, routing, DRC, LVS, the grid, power and levels,
+  and these stay open: setup -2.0 ps at one endpoint (SS, func), 4 pins
+  0.4 to 0.7 ps over the 320 ps slew limit at FF, static IR drop 2.34%
+  (VDD) and 2.30% (VSS) against the top's 1.6%, skew of 78 ps at 8 of
+  1,618 port registers against 46.9 ps, a clock-pin slew of 69.2 ps at
+  8 registers of the read-ahead buffer against 60 ps, and the record
+  row, which only a passing run writes.
 - Every miss stands in `signoff/pending` with its figure.
 
 The targets and the measured results are given below. Figures name the
@@ -48,26 +54,28 @@ run that made them and the commit of the sources.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top -18.4 ps at global route | `signoff run` rs_slice at 1a184e3; `make rs_engine-route` at 1c563f7 (global route) |
-| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +18.2 ps (SS), +4.6 ps (FF) at global route | same runs |
-| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top not measured on a final layout | `make report-rs_slice` (scripts/final_report.tcl); 1a184e3 |
-| Stream input and output delay | 330 ps | in the SDC; judged by sign-off on the routed top, not run yet | `make rs_engine-route` at 9492708 (global route) |
-| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top not run | `signoff run`, ir; rs_slice at 1a184e3 |
-| Power in the virus window (TT) | recorded | slice 37.46 mW; top not run | `signoff run`, power; rs_slice at 1a184e3 |
+| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top -2.0 ps at one endpoint (func) | `signoff run` rs_slice at 1a184e3; `signoff run` rs_engine on the layout of 62f8321 |
+| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +21.7 ps (SS), +3.8 ps (FF), the same in flat timing with the four slices | same runs; `make flat` on the layout of 62f8321 |
+| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top 0.8% of cells (0.6% of cell area) | `make report-<level>` (scripts/final_report.tcl); slice 1a184e3, top 62f8321 |
+| Stream input and output delay | 330 ps | in the SDC; sign-off's sdc and constrained checks pass on the routed top, and its port-register skew is 78 ps at 8 of 1,618 port registers (limit 46.9 ps) | `signoff run` rs_engine on the layout of 62f8321 |
+| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top 2.34% on VDD, 2.30% on VSS (16.4 mV); both at the SRAM power of the power row | `signoff run`, ir; rs_slice at 1a184e3, rs_engine on the layout of 62f8321 |
+| Power in the virus window (TT) | recorded | slice 37.46 mW; top 206.1 mW, each slice counted with its own run; both with each SRAM at the Liberty's 3.0 mW, not review R9's 1.8 and 0.7 mW | `signoff run`, power; same runs |
 | tile_cycles | at most 64 | 64 | `signoff run`, bench, test=workload; ac6f53f |
 | solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,272 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; ac6f53f |
 | words_per_cycle | recorded | 0.9924 | test=workload; ac6f53f |
 | Slice cells | about 24,000 | 23,553 at synthesis (ROWS = 4), 26,807 in the final layout | `signoff run` and `make report-rs_slice`; 1a184e3 |
-| Top own cells | about 17,000 | 46,732 at synthesis; 56,923 after the tree, with 7,408 hold and 1,510 clock buffers | `make rs_engine-cts` at 1c563f7 |
+| Top own cells | about 17,000 | 46,732 at synthesis; 57,527 in the final layout | `signoff run` and `make report-rs_engine`; 62f8321 |
+| Top utilization | recorded | 63.2% of the rows in the final layout (353.21 x 235.44 um) | `make report-rs_engine`; 62f8321 |
 | Slice utilization | 48% | 50.7% of the rows in the final layout (132.3 x 111.24 um) | `make report-rs_slice`; 1a184e3 |
 | Top outline | about 3:2, channels at most 12 um | 353.21 x 235.44 um (1.500:1), channels 10.74 um | floorplan check; 6443100 and later |
-| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the placed top | `make rs_engine-check` (floorplan check, 9492708) |
+| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the final top | `make report-rs_engine` (floorplan check); 62f8321 |
 | Clock-pin slew, slice tree | 60 ps at TT | 49.5 ps | `make report-rs_slice`; 1a184e3 |
-| Scan | full scan, chains per domain | 2 slice chains of 1,243, shifted through in simulation on the final netlist; 10 top chains (2,468 to 2,469 and 723 on apb_pclk); the top's chains shifted through on the placed top's netlist only | `make scan-<level>` (scripts/scan_shift.sh); slice at 1a184e3 |
-| Testbench | every run passes | 12 of 12 runs pass at both levels, on RTL and on the slice's synthesized and final netlists (gatesim) | `signoff run` rs_slice; 1a184e3 |
-| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, and on the slice's final netlist (gatesim, 1a184e3); the top's final netlist is not built yet | test=mbist*; `signoff run` rs_slice |
-| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 17 of 20 | `signoff run --only mutants`; 3e60c8a |
-| Coverage | 90% of lines and branches | rs_slice 100% and 100%; rs_engine 99.29% and 98.92% | `signoff run --only coverage`; 3e60c8a |
+| Clock-pin slew, top | 60 ps at TT at the registers (sign-off) | 69.2 ps at 8 registers of the read-ahead buffer; up to 197.7 ps at four leaf-buffer inputs of core_clk | `signoff run` clocks and `make report-rs_engine`; 62f8321 |
+| Scan | full scan, chains per domain | 2 slice chains of 1,243 and 10 top chains (2,468 to 2,469, and 723 on apb_pclk), each shifted through in simulation on the final netlists | `make scan-<level>` (scripts/scan_shift.sh); slice 1a184e3, top 62f8321 |
+| Testbench | every run passes | 12 of 12 runs pass at both levels, on RTL and on each level's synthesized and final netlists (gatesim, three random starts and all ones; at the top the slices run as RTL) | `signoff run` rs_slice at 1a184e3, rs_engine on the layout of 62f8321 |
+| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, on the slice's final netlist, and on the top's final netlist with the slices as RTL (gatesim) | test=mbist*; `signoff run` rs_slice at 1a184e3, rs_engine on the layout of 62f8321 |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 17 of 20 | `signoff run` rs_slice at 1a184e3, rs_engine on the layout of 62f8321 |
+| Coverage | 90% of lines and branches | rs_slice 100% and 100%; rs_engine 99.29% and 98.92% | same runs |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
 512-bit ingress, egress and read-ahead buffer and the solver's
@@ -79,11 +87,27 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   k tiles and q outputs takes 64 k + 64 q + 11 cycles instead of the
   plan's 64 k + 128. This is an architecture change listed as D1 in
   doc/design_review.rst.
-- The top's detailed routing is not finished, and the top has no GDS,
-  views, IR drop, flat timing or sign-off run yet. The worst paths at
-  global route (-18.4 ps into bank write data, behind hold buffers) still
-  need a repair after routing, and a full reroute of the top is too slow
-  for that: the repair must keep the wires that it does not touch.
+- The top misses setup by 2.0 ps at one endpoint and the slew limit by
+  under 1 ps at four pins after its ECO. A further ECO round with a
+  larger setup margin at the top, or the sizing of the path's two
+  single-drive gates, is needed; each round routes the whole top again
+  (about 95 minutes of detailed routing), since routing only the changed
+  nets stopped on an untouched pin (DRT-1231).
+- The top's static IR drop is 2.34% (VDD) and 2.30% (VSS) against its
+  1.6% share; its grid above M6 needs more straps or feed points, which
+  means a new grid stage and everything after it.
+- Review finding R9 is not met at either level: sign-off's
+  power/instances.tsv gives each SRAM the kit Liberty's own power (3.04 mW
+  for each 64x256 in the slice run of 1a184e3, 3.02 mW for each 128x64
+  in the top run on 62f8321) instead of the 1.8 and 0.7 mW that R9 asks
+  for, since the build-time SRAM views without power groups are not made
+  yet. The slice's power, IR and sign-off pass therefore count that
+  power, and so do the top's.
+- The top's clock tree leaves 8 port registers of the egress up to 78 ps
+  from the mean (limit 46.9 ps), 8 registers of the read-ahead buffer
+  at 69.2 ps of clock slew (limit 60 ps), and four leaf buffers of
+  core_clk with about 200 ps at their inputs (the project's own 60 ps
+  bar, which `make report-rs_engine` fails).
 - The slice's pins are clocked 56 ps after the top's balance target
   (219 ps against 163 ps at SS, 1c563f7), since the slice trunk alone is
   longer than the target.
