@@ -120,14 +120,16 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
 - The errors run slows core_clk to 13.3 ns for six bank command series,
   below the nominal rate, to show the bank command crossing at a slow
   core clock.
-- The slice's tree and routing stamps predate later script changes that
-  the slice takes no part in (the top's clock-gate spread in flow/cts.tcl,
-  the top's layer adjustments and router reports in flow/route.tcl), so a
-  clean make runs those two slice stages again (about 40 minutes on 4
-  threads). A rerun of the slice's tree gave an equal database, and a
+- The slice's tree, routing and ECO stamps predate later script changes
+  that the slice takes no part in (the top's clock-gate spread in
+  flow/cts.tcl, the top's layer adjustments, router reports and pass
+  limit in flow/route.tcl, and the ECO's modes 2 and 3 in flow/eco.tcl),
+  so a clean make runs those three slice stages again (about an hour on
+  4 threads). A rerun of the slice's tree gave an equal database, and a
   rerun of its route gave equal wires, vias and timing, with a database
   that differed only in the router's per-pass reports, which the slice
-  no longer writes.
+  no longer writes. The slice's ECO (mode 1) does the same steps as
+  before the change, but it has not been run again since.
 
 ## Layout
 
