@@ -250,23 +250,33 @@ check: $(addsuffix -check,$(LEVELS))
 # --------------------------------------------------------------------------
 
 SIGNOFF         := signoff run -j $(THREADS)
+
+# Sign-off counts each SRAM at the specification's estimate (power.macro_mw)
+# on top of its Liberty's power, so it reads views without the latter.
+SRAM_VIEWS := $(foreach macro,fakeram7_64x256 fakeram7_128x64,build/sram/$(macro).lib)
+build/sram/%.lib: $(NLDM)/%.lib scripts/sram_power_view.tcl
+	tclsh scripts/sram_power_view.tcl $< $@
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
 EARLY_rs_slice  := build/rs_slice/4_place.odb
 EARLY_rs_engine := build/rs_engine/1_synth.v
 
 .PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) $(addprefix report-,$(LEVELS))
-$(addprefix function-,$(LEVELS)): function-%:
+$(addprefix function-,$(LEVELS)): function-%: sram-views
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
 early-rs_slice: rs_slice-check
 early-rs_engine: rs_engine-synth
-$(addprefix early-,$(LEVELS)): early-%:
+$(addprefix early-,$(LEVELS)): early-%: sram-views
 	$(SIGNOFF) signoff/$*.toml --early $(EARLY_$*)
 
 # The top's level check reads the slice's own run, so make signoff runs the
 # slice first.
 signoff-rs_slice: rs_slice-views
 signoff-rs_engine: rs_engine-views
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS)): signoff-%: sram-views
 	$(SIGNOFF) signoff/$*.toml
 
 # --------------------------------------------------------------------------

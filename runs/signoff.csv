@@ -13,7 +13,7 @@ rs_slice,excepted_endpoints,0
 rs_slice,exceptions,2
 rs_slice,hold_slack_ns,0.004156
 rs_slice,period_ns,0.937
-rs_slice,power_mw,37.4583
+rs_slice,power_mw,25.4609
 rs_slice,setup_slack_ns,0.016111
 rs_slice,synth_cells,23553
 rs_slice,timed_endpoints,12340

@@ -33,10 +33,12 @@ sdc  = ["constraints/rs_engine_shift.sdc"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+lib   = { typical = "build/sram/fakeram7_128x64.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+lib   = { typical = "build/sram/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "rs_slice"

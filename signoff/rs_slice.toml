@@ -49,6 +49,7 @@ load_ff   = 8
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+lib   = { typical = "build/sram/fakeram7_64x256.lib" }
 
 # --------------------------------------------------------------------------
 # Scan
