@@ -114,7 +114,7 @@ $(foreach level,$(LEVELS),$(eval $(call lib_rules,$(level))))
 ECO_REPAIR_rs_slice  := 1
 ECO_REPAIR_rs_engine := 3
 ECO_SETUP_MARGIN_rs_slice  := 40
-ECO_SETUP_MARGIN_rs_engine := 20
+ECO_SETUP_MARGIN_rs_engine := 40
 ECO_SLEW_MARGIN_rs_slice   := 20
 ECO_SLEW_MARGIN_rs_engine  := 20
 

@@ -303,6 +303,26 @@ estimate_parasitics -placement
 timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
 
 # --------------------------------------------------------------------------
+# Long clock wires
+# --------------------------------------------------------------------------
+
+# Up to three rounds, since a net's new repeaters can lengthen its parent's
+# wire. Slew at SS is held to 50 ps here, below the 60 ps at TT that the
+# registers' clock pins must meet after routing.
+if {$level eq "rs_engine"} {
+  source flow/cts_repeaters.tcl
+  for {set round 0} {$round < 3} {incr round} {
+    if {[repeat_clock_wires core_clk BUFx12_ASAP7_75t_L 50.0 75.0 25.0] == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  clock_slew_report $reports/5_cts_slew_repeated.rpt core_clk 60.0 \
+    "Clock network slew after the repeaters, worst of the loaded corners"
+}
+
+# --------------------------------------------------------------------------
 # Slice balance
 # --------------------------------------------------------------------------
 
@@ -370,6 +390,19 @@ if {$level eq "rs_engine"} {
   scan_restitch
   estimate_parasitics -placement
   timing_summary $reports/5_cts_timing_chains.rpt "After the tree and the chain order, before repair"
+}
+
+# --------------------------------------------------------------------------
+# Constants
+# --------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind, whose net then runs across
+# the die through buffers and broke the slew limit at the far end. Each
+# load gets a tie cell of its own beside it.
+if {$level eq "rs_engine"} {
+  repair_tie_fanout -separation 1.0 */TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation 1.0 */TIEHIx1_ASAP7_75t_L/H
+  estimate_parasitics -placement
 }
 
 # --------------------------------------------------------------------------
@@ -441,6 +474,7 @@ close $summary
 
 clock_slew_report $reports/5_cts_slew.rpt core_clk 60.0 \
   "Clock network slew, worst of the loaded corners ([join [sta::scenes] {, }])"
+port_register_report $reports/5_cts_ports.rpt core_clk [expr {0.05 * 937}]
 
 # --------------------------------------------------------------------------
 # Cell reports
@@ -483,6 +517,6 @@ foreach item $bank_buffers {
 }
 close $cells
 
-foreach report {5_cts_latency 5_cts_slew 5_cts_cells} {
+foreach report {5_cts_latency 5_cts_slew 5_cts_ports 5_cts_cells} {
   puts [read [open $reports/$report.rpt]]
 }

@@ -135,6 +135,20 @@ if {$mode == 1} {
   timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
   global_route -start_incremental
   set hold_buffers 2
+
+  # The top's tree leaves a few port registers further from the mean
+  # arrival than sign-off allows. With the extracted arrivals at hand,
+  # each group of them gets a leaf buffer of its own; the trials run on
+  # placement parasitics, so the extraction is read back afterwards.
+  if {$level eq "rs_engine"} {
+    source flow/cts_port_balance.tcl
+    port_register_report $reports/7_eco_ports_before.rpt core_clk [expr {0.05 * 937}]
+    balance_port_registers core_clk 35.0 BUFx8_ASAP7_75t_L 4 {estimate_parasitics -placement}
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $build/7_eco_before.spef
+    }
+    port_register_report $reports/7_eco_ports_balanced.rpt core_clk [expr {0.05 * 937}]
+  }
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
@@ -223,6 +237,7 @@ write_db $build/7_eco.odb
 extracted_timing $build/7_eco_after.spef
 timing_summary $reports/7_eco_after.rpt "Routed, extracted, after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_after_drv.rpt
+port_register_report $reports/7_eco_ports_after.rpt core_clk [expr {0.05 * 937}]
 
 set violations 0
 if {[file exists $reports/7_eco_drc.rpt]} {
@@ -234,6 +249,6 @@ puts $summary [format "%-24s %10d" "nets touched" [dict size $touched]]
 puts $summary [format "%-24s %10d" "DRC violations" $violations]
 close $summary
 
-foreach report {7_eco_before 7_eco_repaired 7_eco_after 7_eco_summary} {
+foreach report {7_eco_before 7_eco_repaired 7_eco_after 7_eco_ports_after 7_eco_summary} {
   puts [read [open $reports/$report.rpt]]
 }

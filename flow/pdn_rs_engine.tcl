@@ -6,6 +6,10 @@
 # Standard-cell grid and upper mesh
 # --------------------------------------------------------------------------
 
+# M8 and M9 carry no signals, so their straps take the widest metal that the
+# rule deck allows (2 um, with 1 um spacing beside a wide edge) to spread
+# each bump's current.
+
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -13,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 2.0
 
 # Default via arrays between M6 and M7, and between M8 and M9, stand closer
 # than the rule deck allows, so their cuts get an explicit pitch.
@@ -44,17 +48,17 @@ pdngen
 # Bumps
 # --------------------------------------------------------------------------
 
-# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating
-# like a chessboard. Each feeds the M9 straps of its net under its 16 um
-# pad. Points at the pad's centre row and edges are the supply sources for
-# drop analysis.
+# Bumps stand on a 50 um grid centred on the die, as many as fit with the
+# whole pad inside the die, VDD and VSS alternating like a chessboard. Each
+# feeds the M9 straps of its net under its 16 um pad. Points at the pad's
+# centre row and edges are the supply sources for drop analysis.
 set block      [ord::get_db_block]
 set bump_pitch 50.0
 set pad_size   16.0
 
 set die     [$block getDieArea]
-set columns [expr {int([microns [$die dx]] / $bump_pitch)}]
-set rows    [expr {int([microns [$die dy]] / $bump_pitch)}]
+set columns [expr {int(([microns [$die dx]] - $pad_size) / $bump_pitch) + 1}]
+set rows    [expr {int(([microns [$die dy]] - $pad_size) / $bump_pitch) + 1}]
 set centre_x [expr {[microns [$die dx]] / 2}]
 set centre_y [expr {[microns [$die dy]] / 2}]
 set m9 [[ord::get_db_tech] findLayer M9]
