@@ -60,51 +60,64 @@ proc feed_group {name master tap x y pins} {
   return [list $buffer $net]
 }
 
-proc balance_port_registers {clock limit master depth reestimate} {
-  set block [ord::get_db_block]
-  lassign [::clock_arrival::measure $clock] name arrivals means
-  set registers [port_registers]
-
-  # Port registers off the mean, grouped by their leaf net.
-  set groups {}
-  set pins   {}
-  set now    {}
-  dict for {pin corners} $arrivals {
-    set register [string map {\\ {}} [get_full_name [$pin instance]]]
-    if {![dict exists $registers $register]} {
-      continue
-    }
-    set worst 0.0
+# Largest distance from the mean, in ps, of {register {corner seconds}}.
+proc offset_score {offsets means} {
+  set worst 0.0
+  dict for {register corners} $offsets {
     dict for {corner time} $corners {
       set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
     }
-    if {$worst > $limit} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend groups [[$iterm getNet] getName] $register
-      dict set pins $register $pin
-      dict set now $register $corners
+  }
+  return $worst
+}
+
+# Sum over registers and corners of the distance beyond limit, in ps.
+proc excess_score {offsets means limit} {
+  set total 0.0
+  dict for {register corners} $offsets {
+    dict for {corner time} $corners {
+      set total [expr {$total + max(0.0, abs($time - [dict get $means $corner]) * 1e12 - $limit)}]
+    }
+  }
+  return $total
+}
+
+# measured: what ::clock_arrival::measure gave for the clock, on the
+# parasitics that judge the result. The session itself is on placement
+# parasitics, which are estimated again for each trial. A trial is judged
+# on every port register, since a feed adds load to its ancestor net and
+# delays the other registers below it.
+proc balance_port_registers {clock measured limit master depth} {
+  set block [ord::get_db_block]
+  lassign $measured name arrivals means
+  set registers [port_registers]
+
+  # Port registers, and those off the mean grouped by their leaf net.
+  set groups {}
+  set pins   {}
+  set now    {}
+  dict for {pin_name corners} $arrivals {
+    set register [string map {\\ {}} [file dirname $pin_name]]
+    if {![dict exists $registers $register]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    dict set pins $register $pin
+    dict set now $register $corners
+    if {[offset_score [dict create $register $corners] $means] > $limit} {
+      dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $register
     }
   }
   if {[dict size $groups] == 0} {
     return 0
   }
 
-  proc score {offsets means} {
-    set worst 0.0
-    dict for {register corners} $offsets {
-      dict for {corner time} $corners {
-        set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
-      }
-    }
-    return $worst
-  }
-
-  uplevel #0 $reestimate
+  estimate_parasitics -placement
   set base [register_arrivals $clock $pins]
   set changed 0
 
   dict for {leaf_name members} $groups {
-    set leaf  [$block findNet $leaf_name]
+    set leaf [$block findNet $leaf_name]
     set group_pins {}
     set centre_x 0.0
     set centre_y 0.0
@@ -115,50 +128,152 @@ proc balance_port_registers {clock limit master depth reestimate} {
       set centre_x [expr {$centre_x + $x / [llength $members]}]
       set centre_y [expr {$centre_y + $y / [llength $members]}]
     }
-    set current [score [dict filter $now script {register corners} {dict exists $group_pins $register}] $means]
+    set current [excess_score $now $means $limit]
 
-    # One trial feed per ancestor; the chosen one is built again at the end.
+    # One trial feed per ancestor, at the group's centre and halfway from
+    # the ancestor's driver; the chosen one is built again at the end.
     set best ""
     set best_score $current
     foreach tap [clock_ancestors $leaf $depth] {
-      lassign [feed_group port_clock_trial $master $tap $centre_x $centre_y $group_pins] buffer net
-      uplevel #0 $reestimate
-      set trial [register_arrivals $clock $group_pins]
+      lassign [[$tap getFirstOutput] getAvgXY] valid driver_x driver_y
+      foreach {x y} [list $centre_x $centre_y [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}]] {
+        lassign [feed_group port_clock_trial $master $tap $x $y $group_pins] buffer net
+        estimate_parasitics -placement
+        set trial [register_arrivals $clock $pins]
 
-      # Predicted arrival: as measured now, moved by the trial's change.
-      set predicted {}
-      dict for {register corners} $trial {
-        dict for {corner time} $corners {
-          set change [expr {$time - [dict get $base $register $corner]}]
-          dict set predicted $register $corner [expr {[dict get $now $register $corner] + $change}]
+        # Predicted arrival: as measured now, moved by the trial's change.
+        set predicted {}
+        dict for {register corners} $trial {
+          dict for {corner time} $corners {
+            set change [expr {$time - [dict get $base $register $corner]}]
+            dict set predicted $register $corner [expr {[dict get $now $register $corner] + $change}]
+          }
         }
-      }
-      set trial_score [score $predicted $means]
-      utl::info FLW 333 [format "%s: %d port registers %.1f ps off; fed from %s, %.1f ps." \
-        $leaf_name [llength $members] $current [$tap getName] $trial_score]
-      if {$trial_score < $best_score} {
-        set best $tap
-        set best_score $trial_score
-      }
+        set trial_score [excess_score $predicted $means $limit]
+        utl::info FLW 333 [format "%s: %d port registers, %.1f ps beyond %.0f ps; fed from %s at (%.1f, %.1f), %.1f ps (worst %.1f)." \
+          $leaf_name [llength $members] $current $limit [$tap getName] [microns $x] [microns $y] $trial_score \
+          [offset_score $predicted $means]]
+        if {$trial_score < $best_score} {
+          set best [list $tap $x $y]
+          set best_score $trial_score
+        }
 
-      dict for {register pin} $group_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        $iterm disconnect
-        $iterm connect $leaf
+        dict for {register pin} $group_pins {
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
       }
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm Y] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
     }
 
     if {$best ne ""} {
+      lassign $best tap x y
       set name "port_clkbuf_[incr changed]"
-      feed_group $name $master $best $centre_x $centre_y $group_pins
-      utl::info FLW 334 [format "%s: %d port registers now fed by %s from %s, %.1f ps off expected." \
-        $leaf_name [llength $members] $name [$best getName] $best_score]
+      feed_group $name $master $tap $x $y $group_pins
+      lappend ::port_balance_nets [$tap getName] $leaf_name "${name}_net"
+      utl::info FLW 334 [format "%s: %d port registers now fed by %s from %s; %.1f ps beyond %.0f ps expected." \
+        $leaf_name [llength $members] $name [$tap getName] $best_score $limit]
+
+      # The new state is the base of the next group's trials.
+      estimate_parasitics -placement
+      set state [register_arrivals $clock $pins]
+      dict for {register corners} $state {
+        dict for {corner time} $corners {
+          dict set now $register $corner \
+            [expr {[dict get $now $register $corner] + $time - [dict get $base $register $corner]}]
+        }
+      }
+      set base $state
     }
   }
-  uplevel #0 $reestimate
+  estimate_parasitics -placement
   return $changed
+}
+
+# The extracted SPEF with the named nets' networks replaced by their
+# estimates, in the extracted file's units. A net that the balance changed
+# would otherwise keep an extracted network that lacks its new pins, or,
+# left out, no network at all.
+proc spef_unit {line} {
+  regexp {^\*[CR]_UNIT\s+(\S+)\s+(\S+)} $line -> count unit
+  return [expr {$count * [dict get {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1.0 KOHM 1e3} [string toupper $unit]]}]
+}
+
+proc spef_with_estimates {extracted estimated target names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+
+  # Extracted networks of every other net.
+  set input  [open $extracted]
+  set output [open $target w]
+  set indexes {}
+  set skipping 0
+  set units {}
+  while {[gets $input line] >= 0} {
+    if {$skipping} {
+      if {[string match {\*END*} $line]} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[regexp {^\*([CR])_UNIT} $line -> kind]} {
+      dict set units $kind [spef_unit $line]
+    }
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
+      dict set indexes $index 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> index] && [dict exists $indexes $index]} {
+      set skipping 1
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+
+  # Estimated networks of the named nets, scaled to those units.
+  set input [open $estimated]
+  set scale {C 1.0 R 1.0}
+  set section ""
+  set copying 0
+  set added 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*([CR])_UNIT} $line -> kind]} {
+      dict set scale $kind [expr {[spef_unit $line] / [dict get $units $kind]}]
+      continue
+    }
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      set copying [dict exists $wanted [string map {\\ {}} $name]]
+      if {$copying} {
+        incr added
+        puts $output "*D_NET $name [expr {$total * [dict get $scale C]}]"
+      }
+      continue
+    }
+    if {!$copying} {
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+      puts $output $line
+      if {$section eq "END"} {
+        set copying 0
+      }
+      continue
+    }
+    set fields [split [string trim $line]]
+    if {$section in {CAP RES} && [llength $fields] >= 3} {
+      set value [expr {[lindex $fields end] * [dict get $scale [expr {$section eq "CAP" ? "C" : "R"}]]}]
+      set line [join [lreplace $fields end end $value] " "]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$added != [dict size $wanted]} {
+    utl::error FLW 335 "spef_with_estimates: $added of [dict size $wanted] nets found in $estimated."
+  }
 }

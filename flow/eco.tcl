@@ -27,10 +27,21 @@ proc extracted_timing {spef} {
 
 define_process_corner -ext_model_index 0 X
 proc timing_before {} {
-  global build reports
+  global build reports level
   extracted_timing $build/7_eco_before.spef
   timing_summary $reports/7_eco_before.rpt "Routed, extracted, before the ECO"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_before_drv.rpt
+  if {$level eq "rs_engine"} {
+    port_register_report $reports/7_eco_ports_before.rpt core_clk [expr {0.05 * 937}]
+    lassign [::clock_arrival::measure core_clk] name arrivals means
+    set named {}
+    dict for {pin corners} $arrivals {
+      dict set named [get_full_name $pin] $corners
+    }
+    set handle [open $build/7_eco_ports_before.txt w]
+    puts $handle [list $name $named $means]
+    close $handle
+  }
 }
 
 # ECO_REPAIR 1 repairs on global-route parasitics and routes every signal
@@ -126,27 +137,37 @@ if {$mode == 1} {
     }
   }
   estimate_parasitics -placement
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/7_eco_before.spef
-  }
   set ::clock_tree_built 1
   read_sdc $sdc_file
   unset_case_analysis [get_ports scan_en]
-  timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
   global_route -start_incremental
   set hold_buffers 2
 
   # The top's tree leaves a few port registers further from the mean
-  # arrival than sign-off allows. With the extracted arrivals at hand,
-  # each group of them gets a leaf buffer of its own; the trials run on
-  # placement parasitics, so the extraction is read back afterwards.
+  # arrival than sign-off allows. Each group of them gets a leaf buffer of
+  # its own, judged from their extracted arrivals. The trials run on
+  # placement parasitics, before the extraction is read, and the nets that
+  # they change keep those.
+  set spef $build/7_eco_before.spef
   if {$level eq "rs_engine"} {
     source flow/cts_port_balance.tcl
-    port_register_report $reports/7_eco_ports_before.rpt core_clk [expr {0.05 * 937}]
-    balance_port_registers core_clk 35.0 BUFx8_ASAP7_75t_L 4 {estimate_parasitics -placement}
-    foreach corner [sta::scenes] {
-      read_spef -corner $corner $build/7_eco_before.spef
+    set ::port_balance_nets {}
+    set handle [open $build/7_eco_ports_before.txt]
+    set extracted [read $handle]
+    close $handle
+    if {[balance_port_registers core_clk $extracted 35.0 BUFx8_ASAP7_75t_L 4] > 0} {
+      set spef $build/7_eco_balanced.spef
+      # The estimate is written once for every corner, with the same wires.
+      estimate_parasitics -placement -spef_file $build/7_eco_estimated.spef
+      spef_with_estimates $build/7_eco_before.spef $build/7_eco_estimated_[lindex [sta::scenes] 0].spef $spef \
+        [lsort -unique $::port_balance_nets]
     }
+  }
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
+  if {$level eq "rs_engine"} {
     port_register_report $reports/7_eco_ports_balanced.rpt core_clk [expr {0.05 * 937}]
   }
 }

@@ -152,8 +152,8 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off: only `SIGNOFF PASS` signs a level off. It also needs
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
-Verilog, KLayout, Python 3, `jq`, GNU make, and the OpenROAD flow scripts'
-ASAP7 platform at `$FLOW_HOME`.
+Verilog, KLayout, Python 3, Tcl (`tclsh`), `jq`, GNU make, and the
+OpenROAD flow scripts' ASAP7 platform at `$FLOW_HOME`.
 
 The test command is `.ci/run` (also `make ci`). It runs `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
@@ -171,5 +171,6 @@ Other targets:
 | `make scan-<level>`, `make xcheck` | scan shift through every chain of the final netlists; four-state reset simulation of the top in Icarus |
 | `make flat` | flat timing of the top with the four slice copies in OpenSTA, at SS and FF in both modes |
 | `make figures` | the layout pictures in doc/figures |
+| `make sram-views` | the SRAM Liberty views without power that sign-off reads (`build/sram/`), so that each SRAM counts at the specification's estimate |
 
 `python3 -m unittest model.test_model` runs the reference model's tests.
