@@ -136,8 +136,12 @@ Interface Specification (interface).
        about 163 mW instead of about 92 mW.
      - If the power report counts the Liberty's SRAM power on top, power
        and IR use a build-time view without power groups (spec 9.2).
-     - power/instances.tsv of the sign-off power check shows 1.8 and
-       0.7 mW for each SRAM instance. Open: no power run yet.
+     - Sign-off reads SRAM views without power groups (7c2c4de). Its IR
+       step gives each 64x256 1.84 mW (slice run on the layout of
+       1a184e3) and each 128x64 0.71 to 0.74 mW (top, routed database of
+       8a68afc): the estimate and the switching of the pins.
+       power/instances.tsv lists only the pins' switching for an SRAM,
+       since the estimate is added as power.macro_mw.
    * - R10
      - low
      - APB has the lowest bank priority and the solver uses every cycle,

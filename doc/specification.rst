@@ -666,12 +666,14 @@ top     2.0%              1.6%              11.2 mV
 
 Each 64x256 bank counts 1.8 mW and each 128x64 bank 0.7 mW, which gives
 28.8 mW for the 16 accumulator banks and 5.6 mW for the 8 matrix banks.
-The kit's SRAM Liberty carries internal power of its own (about 4.8 mW and
-3.5 mW). If the power report counts it on top of these figures, the power
-and IR runs use a view of that Liberty built without power groups, and the
-report must show exactly 1.8 mW and 0.7 mW per instance. The design then
-draws about 92 mW at the virus load, or 164 mA at 1.25 times power from
-0.7 V.
+The kit's SRAM Liberty carries about 3.0 mW of internal and leakage power
+of its own, which sign-off would count on top of these figures. Sign-off
+therefore reads a view of that Liberty built without power groups
+(``make sram-views``, from scripts/sram_power_view.tcl), with every timing
+arc kept. Each SRAM then counts its estimate and the switching of its pin
+nets, about 0.04 mW: the IR step's instance powers are 1.84 mW for each
+64x256 and 0.71 to 0.74 mW for each 128x64. The design then draws about
+92 mW at the virus load, or 164 mA at 1.25 times power from 0.7 V.
 
 9.3 Power virus
 ---------------

@@ -121,15 +121,12 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   below the nominal rate, to show the bank command crossing at a slow
   core clock.
 - The slice's tree, routing and ECO stamps predate later script changes
-  that the slice takes no part in (the top's clock-gate spread in
-  flow/cts.tcl, the top's layer adjustments, router reports and pass
-  limit in flow/route.tcl, and the ECO's modes 2 and 3 in flow/eco.tcl),
-  so a clean make runs those three slice stages again (about an hour on
-  4 threads). A rerun of the slice's tree gave an equal database, and a
-  rerun of its route gave equal wires, vias and timing, with a database
-  that differed only in the router's per-pass reports, which the slice
-  no longer writes. The slice's ECO (mode 1) does the same steps as
-  before the change, but it has not been run again since.
+  that the slice takes no part in, so a clean make runs those three slice
+  stages again (about an hour and a half on 4 threads). Run again from the
+  slice's placed database with the scripts of 6a6a60d, they gave the
+  signed-off layout exactly: equal timing reports, equal router passes
+  and a DEF equal line for line (runs/2026-12-26-top-tree-grid.rst,
+  section 7).
 
 ## Layout
 
