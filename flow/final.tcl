@@ -4,7 +4,11 @@
 
 source flow/common.tcl
 source flow/cts_reports.tcl
-load_design $build/7_eco.odb
+
+# The hold step reads the SDC, with its port budgets, in a session of its
+# own, so that this one reads it once, after extraction.
+exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_hold.tcl >@ stdout 2>@ stderr
+load_design $build/7_hold.odb
 
 set reports $build/reports
 set block   [ord::get_db_block]
