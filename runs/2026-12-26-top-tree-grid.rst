@@ -248,3 +248,89 @@ line for line (dates aside). Only two report lines differ: the title of
 now), both changed in the script since. A clean ``make`` therefore
 rebuilds the signed-off slice layout. The slice's port registers stand at
 most 30.9 ps from its mean (SS) in the new report.
+
+The ECO's detailed router needed 76 minutes on 14 threads (peak 29.1 GB)
+and ended with no violation. Extracted after the ECO:
+
+======  ========  ========  ==========  ==========
+corner  WNS (ps)  TNS (ps)  hold (ps)   hold TNS
+======  ========  ========  ==========  ==========
+ss      +19.7     0         +27.0       0
+ff      +189.7    0         -3.0        -3.0
+======  ========  ========  ==========  ==========
+
+Port registers stood at most 40.5 ps from the mean (SS) and 26.8 ps (FF),
+and no pin broke a slew or capacitance limit. The one hold miss was
+``u_solver.u_bank7.sum_low[24]`` to the bank's ``wd_in[24]`` at FF, whose
+hold requirement is the SRAM's 50 ps; the first sign-off run on this
+layout read it as -2.96 ps.
+
+8. Hold mended by threshold voltage (fb8101a)
+=============================================
+
+The final stage now runs ``flow/final_hold.tcl`` first, in a session of
+its own: on the ECO's extracted parasitics, each register that launches a
+path with under 2 ps of hold slack moves to the RVT flavour of its cell,
+whose layout and pins are the same, where its setup slack is at least
+20 ps. No wire changes, so no routing runs again. Its first version read
+a property that the timer does not have and moved nothing; its second
+crashed (signal 11 in ``Properties::getProperty``) on a path object read
+after a swap, so the launching registers are now collected before any
+swap. It moved one register:
+
+::
+
+  u_solver.u_bank7.sum_low[24]$_DFF_P_  SDFHx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_R  -3.0  246.5
+
+and FF hold went from -3.0 to +4.6 ps. On the slice's ECO database it
+moves nothing (worst hold +3.2 ps).
+
+9. Sign-off of the top (layout of fb8101a)
+==========================================
+
+Three whole runs were started. The first, on the ECO's layout before the
+hold step, read the -2.96 ps above and was stopped when the final stage
+ran again. The second, on the final layout, passed slack, electrical and
+ir, but failed them as checks because their pending rows no longer
+matched a miss, and was stopped before its DRC ended. With those rows
+taken out and the clocks row rewritten, the third
+``signoff run signoff/rs_engine.toml`` on the final layout gave:
+
+::
+
+  PASS  slack        36 of 36 items passed, 174 s
+  PASS  electrical   13 of 13 items passed, 169 s
+  PASS  ir           2 of 2 items passed, 991 s
+  PASS  drc          3 of 3 items passed, 1639 s
+  OPEN  clocks       14 of 16 items passed, 767 s
+          fail slew/func/TT: 63.976 ps (at most 60), u_coef.u_buffer.g_entry[35].value[5]$_DFF_P_/CLK;
+               4 of 12996 pins over
+  SIGNOFF OPEN rs_engine (not signed off): 28 passed; open: clocks, record
+
+================================  ==================  ==================
+figure                            62f8321             fb8101a
+================================  ==================  ==================
+setup, SS (ps)                    -2.0                +18.6
+hold, SS / FF (ps)                +21.7 / +3.8        +27.0 / +4.6
+slew over limit (pins)            4                   0
+IR drop VDD / VSS                 2.34% / 2.30%       1.21% / 1.40%
+port-register skew, SS (ps)       78.2 (8 over)       40.5 (0 over)
+clock-pin slew, TT (ps)           69.2 (8 over)       64.0 (4 over)
+power (mW)                        206.1               133.8
+cells                             57,527              56,132
+DRC markers judged                0                   0
+================================  ==================  ==================
+
+The project's own checks on this layout: scan shift through all 10
+chains and the four-state reset check pass; flat timing with the four
+slices passes in both modes (func: +0.5 ps setup at SS, +2.6 ps hold at
+FF), and shows the bottom slices' registers 97 and 106 ps after the top's
+mean at SS and the top ones 29 and 21 ps before it; the final report
+passes SLVT (0.8%) and utilization (62.5%), and fails its 60 ps bar at 45
+of 14,320 clock tree pins at TT, the worst 95.2 ps at the root buffer's
+input (was 197.7 ps at 54 pins). The floorplan check passes.
+
+Not done in this run: the clock-pin slew at the 4 read-ahead buffer
+registers (a stronger or SLVT leaf buffer on the routed database is the
+next step, not tried), and the root wire from the port, which the
+repeaters leave alone for the balance of the gated trees.
