@@ -332,6 +332,16 @@ signoff:
 	done; \
 	exit $$status
 
+# Committed: doc/figures/<level>_ir_<rail>.png are drawn by scripts/ir_map.py
+# from the level's last sign-off run.
+IR_MAP_SIZE_rs_slice  := 132.3,111.24
+IR_MAP_SIZE_rs_engine := 353.214,235.44
+.PHONY: ir-maps
+ir-maps:
+	$(foreach level,$(LEVELS),$(foreach rail,VDD VSS,\
+	  python3 scripts/ir_map.py build/signoff/$(level)/ir/$(rail).voltage.csv $(rail) $(IR_MAP_SIZE_$(level)) \
+	    doc/figures/$(level)_ir_$(shell echo $(rail) | tr A-Z a-z).png &&)) true
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------

@@ -334,3 +334,9 @@ Not done in this run: the clock-pin slew at the 4 read-ahead buffer
 registers (a stronger or SLVT leaf buffer on the routed database is the
 next step, not tried), and the root wire from the port, which the
 repeaters leave alone for the balance of the gated trees.
+
+The drop maps of these runs are committed as doc/figures/*_ir_*.png,
+drawn by ``make ir-maps`` (scripts/ir_map.py) from the runs' voltage
+tables: each instance's drop, red at the level's worst. No map was kept
+of the top before the grid change; its worst drops per rail are in the
+table above.

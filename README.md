@@ -51,6 +51,13 @@ area of 83,161 um2.
   allowed) and the record row, which only a passing run writes.
 - Every miss stands in `signoff/pending` with its figure.
 
+The static IR drop of the last sign-off runs, red at each map's worst
+point: top VDD and VSS (doc/figures/rs_engine_ir_vdd.png and _vss.png,
+layout of fb8101a, worst 8.47 and 9.83 mV in the spine near (208, 167) um;
+each slice is drawn as the one point of its instance), and slice VDD and
+VSS (doc/figures/rs_slice_ir_vdd.png and _vss.png, layout of 1a184e3,
+worst 2.85 and 2.99 mV). They are drawn by `make ir-maps`.
+
 The targets and the measured results are given below. Figures name the
 run that made them and the commit of the sources.
 
@@ -171,6 +178,7 @@ Other targets:
 | `make scan-<level>`, `make xcheck` | scan shift through every chain of the final netlists; four-state reset simulation of the top in Icarus |
 | `make flat` | flat timing of the top with the four slice copies in OpenSTA, at SS and FF in both modes |
 | `make figures` | the layout pictures in doc/figures |
+| `make ir-maps` | the static IR drop maps in doc/figures, from each level's last sign-off run |
 | `make sram-views` | the SRAM Liberty views without power that sign-off reads (`build/sram/`), so that each SRAM counts at the specification's estimate |
 
 `python3 -m unittest model.test_model` runs the reference model's tests.
