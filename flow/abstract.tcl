@@ -37,6 +37,20 @@ if {![info exists ::env(CORNERS)]} {
   close $handle
   file delete $view.part
 
+  # Register clock arrivals, from which the top's tree sets the slices'
+  # branch delay.
+  lassign [::clock_arrival::measure core_clk] clock pins means
+  set times {}
+  dict for {pin by_corner} $pins {
+    lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+  }
+  set handle [open $views/${level}_${corner}_latency.rpt w]
+  puts $handle [format "%-8s %8s %8s %8s %8s" corner pins min mean max]
+  puts $handle [format "%-8s %8d %8.1f %8.1f %8.1f" $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [expr {[dict get $means $corner] * 1e12}] \
+    [tcl::mathfunc::max {*}$times]]
+  close $handle
+
   if {$corner eq "ss"} {
     set lef $views/$level.lef
     write_abstract_lef -bloat_occupied_layers $lef.part

@@ -77,3 +77,7 @@ max = 64
 [[goal]]
 figure = "bench_solve_cycles"
 max = 2500
+
+[[goal]]
+figure = "die_area_um2"
+max = 83170

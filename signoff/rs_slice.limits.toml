@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 1.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 14720
