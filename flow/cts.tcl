@@ -432,6 +432,26 @@ if {$level eq "rs_engine"} {
 }
 
 # --------------------------------------------------------------------------
+# Slow clock nets
+# --------------------------------------------------------------------------
+
+# Nets within the repeaters' reach whose slew still exceeds 60 ps at SS
+# get a second driver, which can move the slow wire up to the parent net,
+# so up to four rounds. The bar after routing is 60 ps at TT.
+if {$level eq "rs_engine"} {
+  source flow/cts_clock_slew.tcl
+  for {set round 0} {$round < 4} {incr round} {
+    if {[llength [split_slow_clock_nets core_clk 60.0 [expr {100 * $round}]]] == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  clock_slew_report $reports/5_cts_slew_split.rpt core_clk 60.0 \
+    "Clock network slew after the splits, worst of the loaded corners"
+}
+
+# --------------------------------------------------------------------------
 # Slice balance
 # --------------------------------------------------------------------------
 
@@ -642,7 +662,7 @@ foreach inst [$block getInsts] {
   }
   incr tally(all)
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[string match clkbuf* [$inst getName]] || [string match *_clkbuf [$inst getName]]} {
+  if {[regexp {^(clkbuf|clock_)|_clkbuf$} [$inst getName]]} {
     incr tally(clock)
   }
   if {[string match hold* [$inst getName]]} {

@@ -166,6 +166,30 @@ if {$mode == 1} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
+
+  # Clock nets that routing left over 64 ps at SS, about 58 ps at TT, get a
+  # second driver as in the tree stage. Their nets keep estimates.
+  if {$level eq "rs_engine"} {
+    source flow/cts_repeaters.tcl
+    source flow/cts_clock_slew.tcl
+    set split_nets {}
+    for {set round 0} {$round < 2} {incr round} {
+      set nets [split_slow_clock_nets core_clk 64.0 [expr {500 + 100 * $round}]]
+      if {[llength $nets] == 0} {
+        break
+      }
+      lappend split_nets {*}$nets
+      set spef $build/7_eco_balanced.spef
+      estimate_parasitics -placement -spef_file $build/7_eco_estimated.spef
+      spef_with_estimates $build/7_eco_before.spef $build/7_eco_estimated_[lindex [sta::scenes] 0].spef $spef \
+        [lsort -unique [concat $::port_balance_nets $split_nets]]
+      foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
+      }
+    }
+    clock_slew_report $reports/7_eco_slew.rpt core_clk 64.0 \
+      "Clock network slew at SS after the splits: extracted, changed nets estimated"
+  }
   timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
   if {$level eq "rs_engine"} {
     port_register_report $reports/7_eco_ports_balanced.rpt core_clk [expr {0.05 * 937}]
@@ -176,11 +200,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers
 
-# Only new and resized cells move in legalization.
+# Only new, resized and moved cells move in legalization.
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst

@@ -1,0 +1,126 @@
+# ==========================================================================
+# cts_clock_slew.tcl -- clock nets split where their slew is high
+# ==========================================================================
+
+# A clock net whose slew at any load exceeds the limit gets a second
+# driver: the loads are cut in two along their longer spread, a copy
+# of the driver takes the half farther from it, and each driver stands at
+# the middle of its half. Both halves keep the same depth in the tree, so
+# their arrival moves by a few ps only. The trunk and the slice branches
+# are left alone.
+
+# Loads of a net with their slew in ps, {iterm slew}.
+proc clock_load_slews {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    dict set found $iterm [get_property $pin slew_max]
+  }
+  return $found
+}
+
+proc middle {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc split_clock_net {net index} {
+  set block  [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads  [dict keys [clock_load_slews $net]]
+
+  # Cut along the longer spread, at the median.
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half  [expr {[llength $keyed] / 2}]
+  set low   {}
+  set high  {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 1]
+  }
+  foreach item [lrange $keyed $half end] {
+    lappend high [lindex $item 1]
+  }
+
+  # The copy takes the half farther from the driver.
+  set here [lindex [$driver getLocation] $axis]
+  lassign [middle $low] low_x low_y
+  lassign [middle $high] high_x high_y
+  set low_at  [expr {$axis == 0 ? $low_x : $low_y}]
+  set high_at [expr {$axis == 0 ? $high_x : $high_y}]
+  if {abs($here - $low_at) > abs($here - $high_at)} {
+    set moved $low
+    set kept  $high
+  } else {
+    set moved $high
+    set kept  $low
+  }
+
+  set name  "clock_split_$index"
+  set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+  set feed  [[$driver findITerm A] getNet]
+  set split [odb::dbNet_create $block "${name}_net"]
+  $split setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $split
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  lassign [middle $moved] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lassign [middle $kept] x y
+  $driver setLocation $x $y
+
+  utl::info FLW 341 [format "%s: %d of %d loads to %s." [$net getName] [llength $moved] \
+    [llength $loads] $name]
+  return [list [$feed getName] [$net getName] [$split getName]]
+}
+
+# Splits every clock net of the port's tree with a load over the limit, and
+# returns the names of the nets that changed.
+proc split_slow_clock_nets {port limit first_index} {
+  set changed {}
+  set index   $first_index
+  foreach net [lrange [clock_nets $port] 1 end] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [regexp {^(clock_root|clock_trunk|clock_tap|slice_clock)|_clkbuf$} [[$driver getInst] getName]]} {
+      continue
+    }
+    set slews [clock_load_slews $net]
+    if {[dict size $slews] < 2} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[dict values $slews]]
+    if {$worst > $limit} {
+      utl::info FLW 342 [format "%s: %.1f ps at its slowest load." [$net getName] $worst]
+      lappend changed {*}[split_clock_net $net $index]
+      incr index
+    }
+  }
+  return [lsort -unique $changed]
+}
