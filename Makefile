@@ -181,13 +181,26 @@ $(1)-final: $(1)-eco
 	  $$(call OPENROAD,$(1),flow/final.tcl))
 
 # Hand-off views: timing views a corner a session, and the LEF.
-.PHONY: $(1)-abstract $(1)-views
+.PHONY: $(1)-abstract $(1)-views $(1)-views-check
 $(1)-abstract: $(1)-final
 	$$(call stage,$(1),abstract,build/$(1)/abstract/$(1).lef,\
 	  build/$(1)/7_final.odb build/$(1)/7_final.spef $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/abstract.tcl),,\
 	  $$(call OPENROAD,$(1),flow/abstract.tcl))
 
+# The hand-off folder build/<level>/views holds the GDS, LEF, Liberty at
+# SS, TT and FF, netlist, SPEF and the SDC of each mode. No stage reads it.
 $(1)-views: $(1)-gds $(1)-abstract
+	$$(call stage,$(1),views,build/$(1)/views/$(1).gds,\
+	  build/$(1)/abstract/$(1).lef $$(foreach corner,ss tt ff,build/$(1)/abstract/$(1)_$$(corner).lib) \
+	  build/$(1)/7_final.spef build/$(1)/7_final.v build/$(1)/7_final.gds \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc scripts/views.tcl,,\
+	  tclsh scripts/views.tcl $(1) build/$(1) build/$(1)/views)
+
+# Read-back of the folder as it stands, in a session of its own, so that a
+# missing view fails. The top's also reads the slice's typical view.
+$(1)-views-check:
+	LEVEL=$(1) VIEWS=build/$(1)/views REPORT=build/$(1)/reports/views_check.rpt \
+	  sta -no_init -no_splash -exit scripts/read_views.tcl
 
 $(1)-gds: $(1)-final $$(GDS_NEEDS_$(1))
 	$$(call stage,$(1),7_gds,build/$(1)/7_final.gds,\
@@ -239,9 +252,10 @@ ABSTRACT_FILES_rs_engine  := build/rs_slice/abstract/rs_slice.lef \
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: synth place check views
+.PHONY: synth place check views views-check
 synth: $(addsuffix -synth,$(LEVELS))
 views: $(addsuffix -views,$(LEVELS))
+views-check: $(addsuffix -views-check,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
 
@@ -321,13 +335,13 @@ flat:
 .PHONY: function early signoff own
 function: $(addprefix function-,$(LEVELS))
 early:    $(addprefix early-,$(LEVELS))
-own:      $(addprefix report-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck flat
+own:      $(addprefix report-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck flat views-check mbist-engine
 
 # A failed level does not stop the rest: every check runs once.
 signoff:
 	status=0; \
 	for target in signoff-rs_slice signoff-rs_engine report-rs_slice report-rs_engine \
-	              scan-rs_slice scan-rs_engine xcheck flat; do \
+	              scan-rs_slice scan-rs_engine xcheck flat views-check mbist-engine; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -378,3 +392,24 @@ figures: rs_slice-final rs_engine-final
 .PHONY: clean
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# --------------------------------------------------------------------------
+# IR drop reports
+# --------------------------------------------------------------------------
+
+# Worst drop per rail, what draws it and the 1.25 x figures, read from the
+# level's last sign-off run.
+.PHONY: ir-report
+ir-report:
+	$(foreach level,$(LEVELS),\
+	  python3 scripts/ir_report.py build/signoff/$(level) --output build/$(level)/reports/ir_report.txt &&) true
+
+# --------------------------------------------------------------------------
+# Memory test on the final netlists
+# --------------------------------------------------------------------------
+
+# MBIST over APB on the top's final netlist with the four slices' final
+# netlists in place, fault-free and with injected faults.
+.PHONY: mbist-engine
+mbist-engine:
+	scripts/mbist_engine.sh -w build/mbist-engine build/rs_engine/7_final.v build/rs_slice/7_final.v

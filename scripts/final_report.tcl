@@ -16,8 +16,15 @@ set corners {SS TT FF}
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
+
+# The summary says FAIL until the last line is written, so that a run that
+# stops on an error leaves no earlier verdict behind.
 file mkdir $reports
 set summary $reports/final_report_${stage}_$mode.rpt
+set handle [open $summary w]
+puts $handle "final_report $level $stage $mode"
+puts $handle "FINAL REPORT FAIL (did not finish)"
+close $handle
 set failures 0
 set lines {}
 
@@ -27,6 +34,13 @@ proc verdict {ok name detail} {
   if {!$ok} {
     incr failures
   }
+  lappend lines $line
+  puts $line
+}
+
+proc note {name detail} {
+  global lines
+  set line [format "%-5s %-18s %s" "" $name $detail]
   lappend lines $line
   puts $line
 }
@@ -242,9 +256,23 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set registers [get_full_name $pin] 1
 }
 
+# Input pins on each clock's network as the timer finds it, against which
+# the walk from the clock port is held. A tree cell that the walk does not
+# pass through would otherwise hide every pin after it from the slew check.
+set network {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    dict set network [get_name $clock] [get_full_name $pin] 1
+  }
+}
+
 set latency_table [list [format "      %-10s %-6s %-10s %6s %9s %9s %9s %9s" \
   clock corner sinks count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]]
 set slew_table [list [format "      %-10s %-6s %6s %10s   %s" clock corner pins "worst (ps)" "worst pin"]]
+set worst_table [list [format "      %-10s %-6s %10s   %s" clock corner "slew (ps)" "pin"]]
 
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -259,6 +287,33 @@ foreach clock [get_clocks *] {
       lappend sinks $pin
     }
   }
+
+  set walked {}
+  foreach pin $tree {
+    dict set walked [string map {\\ {}} $pin] 1
+  }
+  set timed [expr {[dict exists $network $name] ? [dict keys [dict get $network $name]] : {}}]
+  set missing {}
+  foreach pin $timed {
+    if {![dict exists $walked $pin]} {
+      lappend missing $pin
+    }
+  }
+  set outside [expr {[dict size $walked] - [llength $timed] + [llength $missing]}]
+  set roots {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  verdict [expr {[llength $tree] > 0 && [llength $missing] == 0 && $outside == 0}] clock-tree/$name \
+    [format "%d pins from %s, %d of the timer's %d clock pins missing%s, %d not on its network" \
+      [llength $tree] $port [llength $missing] [llength $timed] \
+      [expr {[llength $missing] ? " ([lrange $missing 0 2])" : ""}] $outside]
+  note clock-tree/$name \
+    [format "root wire to %s, %d buffer, inverter and gate inputs, %d register and %d macro clock pins" \
+      [join $roots {, }] [expr {[llength $tree] - [llength $sinks] - [llength $macros]}] \
+      [llength $sinks] [llength $macros]]
 
   foreach corner $corners {
     foreach {kind pins} [list registers $sinks macros $macros] {
@@ -291,12 +346,14 @@ foreach clock [get_clocks *] {
     set worst_pin ""
     set over 0
     set unread 0
+    set slews {}
     foreach pin $tree {
       set slew [pin_slew $pin $corner]
       if {$slew eq ""} {
         incr unread
         continue
       }
+      lappend slews [list $pin $slew]
       if {$slew > $worst} {
         set worst $slew
         set worst_pin $pin
@@ -313,9 +370,16 @@ foreach clock [get_clocks *] {
       verdict [expr {$over == 0}] clock-slew/$name/$corner \
         [format "worst %.1f ps at %s, %d of %d pins over %.0f ps" \
           $worst $worst_pin $over [llength $tree] $clock_slew_limit]
+    } else {
+      note clock-slew/$name/$corner \
+        [format "worst %.1f ps at %s, %d of %d pins over %.0f ps, judged at %s only" \
+          $worst $worst_pin $over [llength $tree] $clock_slew_limit $clock_slew_corner]
+    }
+    foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
+      lappend worst_table [format "      %-10s %-6s %10.1f   %s" $name $corner [lindex $item 1] [lindex $item 0]]
     }
   }
 }
 
-lappend lines "" {*}$latency_table "" {*}$slew_table
+lappend lines "" {*}$latency_table "" {*}$slew_table "" {*}$worst_table
 finish

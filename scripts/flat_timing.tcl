@@ -13,17 +13,41 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set slices  {u_slice0 u_slice1 u_slice2 u_slice3}
 set corners {SS FF}
 
+# --------------------------------------------------------------------------
+# Bars
+# --------------------------------------------------------------------------
+
+set slack_margin  5.0
+set arrival_limit 25.0
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+
+# The summary says FAIL until the last line is written, so that a run that
+# stops on an error leaves no earlier verdict behind.
 file mkdir $reports
 set summary $reports/flat_timing_$mode.rpt
+set handle [open $summary w]
+puts $handle "flat_timing rs_engine $mode"
+puts $handle "FLAT TIMING FAIL (did not finish)"
+close $handle
 set failures 0
 set lines {}
 
 proc verdict {ok name detail} {
   global failures lines
-  set line [format "%-5s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  set line [format "%-5s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr failures
   }
+  lappend lines $line
+  puts $line
+}
+
+proc note {name detail} {
+  global lines
+  set line [format "%-5s %-20s %s" "" $name $detail]
   lappend lines $line
   puts $line
 }
@@ -172,7 +196,8 @@ foreach corner $corners {
     if {abs($worst) > 1e6} {
       verdict 0 $side/$corner "no constrained path"
     } else {
-      verdict [expr {$worst >= 0}] $side/$corner [format "worst slack %.1f ps" $worst]
+      verdict [expr {$worst >= $slack_margin}] $side/$corner \
+        [format "worst slack %.1f ps, at least %.0f ps" $worst $slack_margin]
     }
   }
 }
@@ -233,26 +258,54 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 lappend table "" [format "%-8s %-10s %9s %9s %9s %11s" \
   corner registers count "mean (ps)" "skew (ps)" "to top (ps)"]
+set means {}
 foreach corner $corners {
   set top_mean ""
-  foreach group [lsort [dict keys $groups]] {
+  foreach group [concat rs_engine $slices] {
+    dict set means $corner $group ""
     set times {}
-    foreach pin [dict get $groups $group] {
-      set time [rise_arrival $pin $corner]
-      if {$time ne ""} {
-        lappend times $time
+    if {[dict exists $groups $group]} {
+      foreach pin [dict get $groups $group] {
+        set time [rise_arrival $pin $corner]
+        if {$time ne ""} {
+          lappend times $time
+        }
       }
     }
     if {[llength $times] == 0} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $corner $group $mean
     if {$group eq "rs_engine"} {
       set top_mean $mean
     }
     lappend table [format "%-8s %-10s %9d %9.1f %9.1f %11s" $corner $group [llength $times] $mean \
       [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
       [expr {$top_mean eq "" ? "" : [format %.1f [expr {$mean - $top_mean}]]}]]
+  }
+}
+
+# Shift mode prints the offsets without judging them. Its 10 ns test clock
+# runs through the same tree against port budgets of 5 ns, so an offset can
+# cost only hold, which the slack check judges.
+foreach corner $corners {
+  set top_mean [dict get $means $corner rs_engine]
+  foreach name $slices {
+    set mean [dict get $means $corner $name]
+    if {$top_mean eq "" || $mean eq ""} {
+      verdict 0 arrival/$name/$corner \
+        "no core_clk arrival at the [expr {$top_mean eq "" ? "top's" : "slice's"}] registers"
+      continue
+    }
+    set offset [expr {$mean - $top_mean}]
+    set detail [format "mean %.1f ps, %+.1f ps from the top's %.1f ps" $mean $offset $top_mean]
+    if {$mode eq "func"} {
+      verdict [expr {abs($offset) <= $arrival_limit}] arrival/$name/$corner \
+        [format "%s, at most %.0f ps apart" $detail $arrival_limit]
+    } else {
+      note arrival/$name/$corner "$detail, not judged in shift"
+    }
   }
 }
 

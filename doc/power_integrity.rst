@@ -1,0 +1,314 @@
+..
+   ==========================================================================
+   power_integrity.rst -- static IR drop of the slice and the top
+   ==========================================================================
+
+===================================
+Mealhada-RSE Power Integrity Record
+===================================
+
+Mealhada-RSE has one supply, VDD at 0.7 V nominal, and one ground, VSS.
+Each of the four ``rs_slice`` copies has M1 and M2 rails and M5 and M6
+straps, and its M6 straps are its supply pins (21 shapes for each net).
+The top ``rs_engine`` adds M7 straps over the slices and M8 and M9 straps
+of 2.0 um at 6.4 um pitch, which carry power only, and expects bumps on a
+50 um pitch with VDD and VSS alternating: 35 bump sites, 18 VDD and 17
+VSS. Sign-off feeds the top over the M9 pin shapes at those bump sites
+(49 for VDD, 39 for VSS) and the slice over its M6 pins, both as ideal
+supplies, so the drop in the package and the bumps is outside every figure
+here.
+
+This record gives the static drop of both levels under the power virus,
+where it is worst, what draws the current there, and the fixes made so
+far. It is written from the sign-off runs named in section 3.
+
+1. Budget
+=========
+
+The specification limits static IR drop to 3% per rail at 1.25 times the
+power-virus power, for each slice alone and for the top with the slices
+in place. The drops of the two levels add, so the limit is shared between
+them (design specification, section 9.1). Sign-off judges the drop at the
+workload's own power, so its limits (``ir_drop_pct`` in
+signoff/rs_slice.limits.toml and signoff/rs_engine.limits.toml, equal to
+the locked copies) are the shares divided by 1.25. The split is given in
+the following table.
+
+======  ================  ================  ==================
+Level   Share at 1.25 x   Limit at 1.0 x    Limit at 0.7 V
+======  ================  ================  ==================
+slice   1.0%              0.8%              5.6 mV
+top     2.0%              1.6%              11.2 mV
+sum     3.0%              2.4%              16.8 mV
+======  ================  ================  ==================
+
+2. Load
+=======
+
+The power virus is the testbench's sustained workload, taken between
+``virus_start_ns`` and ``virus_end_ns`` (61,136 to 62,636 ns), where
+every lane, row and SRAM is active while elimination runs (design
+specification, section 9.3). Sign-off computes the power of the final
+netlist at TT with extracted parasitics, counts each SRAM at the
+specification's estimate plus the switching of its pins (design review
+finding R9), and counts each slice in the top at the power of the slice's
+own run. The power at both loads is given in the following table.
+
+======================  ===========  ============  ==================
+Level                   1.0 x        1.25 x        Current at 1.25 x
+======================  ===========  ============  ==================
+slice                   25.46 mW     31.83 mW      45.5 mA
+top, slices included    133.8 mW     167.2 mW      238.9 mA
+======================  ===========  ============  ==================
+
+These figures come from the runs of section 3. The top's figure is above
+the design specification's estimate of about 92 mW (section 9.2). The
+SRAMs of both levels draw 35.2 mW of it, close to their 34.4 mW estimate, and the
+standard cells of both levels the other 98.5 mW. The SRAM figures are
+estimates, and glitch power is left out, since the activity comes from a
+simulation without cell delays.
+
+3. Runs and method
+==================
+
+The figures of sections 2 and 4 to 6 come from the two whole sign-off
+runs listed in the following table, ``signoff run signoff/rs_slice.toml
+--record`` and ``signoff run signoff/rs_engine.toml``. Their output
+folders were checked against the layouts: the layout hash in each run's
+report.json equals that of the level's final database in the build, and
+its drop figures equal those of the run's record.
+
+=====  ===============================  ==============  ======================================
+Level  Layout and configuration         Verdict         Record
+=====  ===============================  ==============  ======================================
+slice  1a184e3, configuration of        PASS            runs/2026-12-26-top-tree-grid.rst,
+       7c2c4de                                          section 1
+top    fb8101a                          OPEN (clock     runs/2026-12-26-top-tree-grid.rst,
+                                        pins, record)   section 9
+=====  ===============================  ==============  ======================================
+
+The sign-off IR step solves each net once at the workload's power
+(OpenROAD's PDN analysis). It turns each instance's power into a current
+at the nominal supply and solves a linear resistive network between the
+instances' supply nodes and the ideal supplies. Every drop is therefore proportional to a uniform
+scale of all instance powers, and the figures at 1.25 x are the sign-off
+drops times 1.25. Sign-off reports no scaled figure of its own, and no run
+was made at 1.25 x.
+
+``make ir-report`` (scripts/ir_report.py) writes
+build/<level>/reports/ir_report.txt from a level's sign-off outputs. It
+checks that the voltage table, the solver's log and report.json agree on
+the worst drop, and that the IR step's instance powers add to the logged
+total. It then lists the instances within 10 um of the worst point with
+the power that the IR step gave them, grouped by kind: clock buffers and
+clock gates (instances whose outputs carry a clock, from sign-off's clock
+groups), hold buffers (``hold`` followed by a number, as the hold repair
+names them), registers, other logic, SRAMs and slices. The row power
+density of that window is compared with the level's mean, both measured
+over the 1 um squares that hold a cell, filler or tap, so that macros and
+their halos do not dilute it. ``make ir-maps`` (scripts/ir_map.py) draws
+the maps from the same voltage tables. Each pixel shows the worst drop
+among the instances in it, scaled so that red is the worst point of that
+map, so colours do not compare between maps. SRAMs and slices appear as
+the one point that the voltage table gives them.
+
+4. Worst drop per level and rail
+================================
+
+The worst static drop of each level and rail is given in the following
+table. The rows of the top's coming clock-tree rebuild are left for the
+figures of its sign-off run.
+
+======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
+Level   Rail  Layout              1.0 x (mV)  1.0 x     1.25 x      1.25 x    Place (um)          Instance there
+                                                          (mV)
+======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
+slice   VDD   1a184e3             2.847       0.407%    3.559       0.508%    (52.62, 32.13)      hold5119
+slice   VSS   1a184e3             2.988       0.427%    3.735       0.534%    (95.72, 83.16)      hold4988
+top     VDD   fb8101a             8.474       1.211%    10.592      1.513%    (208.06, 167.67)    max_length7776
+top     VSS   fb8101a             9.828       1.404%    12.285      1.755%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
+                                                                                                  .mac_clk
+top     VDD   clock-tree rebuild  to be       to be     to be       to be     to be filled        to be filled
+              (to be filled)      filled      filled    filled      filled
+top     VSS   clock-tree rebuild  to be       to be     to be       to be     to be filled        to be filled
+              (to be filled)      filled      filled    filled      filled
+======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
+
+Every figure of the runs of section 3 is within its level's share at
+1.25 x. The smallest margin is the top's VSS, 0.245 percentage points
+under its 2.0%.
+
+The maps of the runs of section 3 follow, each red at its own worst point.
+
+.. figure:: figures/rs_slice_ir_vdd.png
+   :width: 280
+
+   rs_slice, VDD, layout of 1a184e3: worst 2.85 mV (0.407%).
+
+.. figure:: figures/rs_slice_ir_vss.png
+   :width: 280
+
+   rs_slice, VSS, layout of 1a184e3: worst 2.99 mV (0.427%).
+
+.. figure:: figures/rs_engine_ir_vdd.png
+   :width: 700
+
+   rs_engine, VDD, layout of fb8101a: worst 8.47 mV (1.211%) in the
+   spine. The slices are the four points in the corners, and the dark
+   rectangles are the eight matrix banks.
+
+.. figure:: figures/rs_engine_ir_vss.png
+   :width: 700
+
+   rs_engine, VSS, layout of fb8101a: worst 9.83 mV (1.404%) at the
+   same place.
+
+5. What draws the current at the worst points
+=============================================
+
+The instances within 10 um of each worst point are summed by kind in the
+following table, as shares of the window's power. The figures come from
+``make ir-report`` on the runs of section 3. A share far above the kind's
+share of the level's cell power marks what crowds there: over the level,
+clock buffers draw 21.6% of the top's cell power and 10.5% of the
+slice's, and hold buffers 6.7% and 14.3%.
+
+=========================  ==========  ==========  ==========  ==========
+Kind                       Slice VDD   Slice VSS   Top VDD     Top VSS
+=========================  ==========  ==========  ==========  ==========
+clock buffers              5.6%        19.9%       34.6%       37.7%
+clock gates                0           0           1.7%        1.7%
+hold buffers               38.0%       29.9%       6.8%        7.2%
+registers                  23.8%       30.2%       21.4%       21.4%
+other logic                32.5%       20.0%       35.4%       32.0%
+SRAMs and slices           0           0           0           0
+window power               1.458 mW    0.733 mW    0.753 mW    0.745 mW
+instances                  1,598       735         1,054       1,048
+row density / level mean   1.92        1.84        1.87        1.91
+=========================  ==========  ==========  ==========  ==========
+
+5.1 Top
+-------
+
+Both worst points of the top lie in the spine just east of the upper end
+of the east bank column, 15.7 um from bank 7's supply point. They sit on
+a cluster of clock buffers: five (VDD window) or six (VSS window) BUFx12
+of the tree of the solver's bank-5 multipliers
+(``clkbuf_*_u_solver.u_bank5.mac_clk``, 10.4 to 14.5 uW each), the
+register tree's ``clkbuf_2_1__f_core_clk_regs`` (26.3 uW), the tree's
+long-wire buffer ``max_length7776`` (BUFx16f, 22.2 uW) and the two delay
+buffers of ``core_clk``. The 46 and 47 clock buffers are about 4% of the
+windows' instances and draw 35 to 38% of their power, and the windows'
+rows draw 1.9 times the top's mean density. The nearest M9 pin shape is
+28.0 um away for VDD and 11.8 um for VSS.
+
+Most of the top's drop is common to its east half and not local to the
+cluster. The top's drop at the slices' points is 6.65 to 7.42 mV on VDD
+and 5.95 to 8.52 mV on VSS, and at the next VDD hot spot, 39 um south in
+the spine, 7.11 mV. The slices draw 101.8 mW of the 133.8 mW. The worst
+point stands about 1.1 mV (VDD) and 1.3 mV (VSS) above the worst slice
+point. A fix of the top's worst point therefore has two levers: spread
+the spine's clock buffers, which the coming clock-tree rebuild may change,
+or lower the grid's resistance from the bumps to the slices.
+
+5.2 Slice
+---------
+
+The slice's worst VDD point lies between bank 0 and the middle of the
+slice, 2.1 um from an M6 VDD strap. Its window holds 440 hold buffers
+(38% of its power), the ``product`` and ``write_data`` registers, and
+eight leaf buffers of ``product_clk`` and the write gate's clock, and its
+rows draw 1.9 times the slice's mean density. The worst VSS point
+(0.427%) lies west of bank 3, 19.2 um from the bank's supply point and
+0.4 um from an M6 VSS strap. The current there is drawn by the
+``write_data`` and ``read_b`` registers (30% of the window's power), 213
+hold buffers (30%), logic (20%) and 18 clock buffers (20%, about twice
+their share of the slice), at 1.8 times the slice's mean density. Since both
+points lie within 2.1 um of a supply pin, the drop builds up in the rails
+and straps below M6, where that dense mix of small cells is.
+
+The slice needs no fix. Its worst point is 0.534% at 1.25 x against its
+1.0% share, a margin of 0.466 percentage points, and the sum with the
+top stays under 3% on both rails (section 6). The drop does not depend on
+the SRAM estimates either: the slice's run before the SRAM power
+correction (37.46 mW, SRAMs at their Liberty power) gave 0.427% too,
+since the banks draw through their own M4 and M5 connections
+(runs/2026-12-26-top-tree-grid.rst, section 1).
+
+6. Sum of the levels
+====================
+
+The slice's own drop adds to the top's drop at the slice. The sum at
+1.25 x is given in the following table in two forms. The first adds the
+two levels' worst points, which lie in different places, and so bounds
+the sum. The second adds the slice's worst to the top's drop at the point
+of the slice instance where the top's drop is largest.
+
+====  ==========  ==========  ===========  ====================  ===========  =======
+Rail  Top worst   Slice       Sum of       Top at slice          Sum at       Limit
+                  worst       worsts                             slice
+====  ==========  ==========  ===========  ====================  ===========  =======
+VDD   1.513%      0.508%      2.021%       1.324% (u_slice3)     1.832%       3.0%
+VSS   1.755%      0.534%      2.289%       1.521% (u_slice2)     2.055%       3.0%
+====  ==========  ==========  ===========  ====================  ===========  =======
+
+The sums come from the runs of section 3 (top on the layout of fb8101a,
+slice on the layout of 1a184e3). No flat IR analysis of the top with the
+slices' grids was made. In the slice's run its 21 M6 pins are ideal
+supplies, while in the top's run the slice's 25.46 mW is drawn from the
+top's grid at the slice's supply nodes (spread evenly over them, as the
+solver's source reads), so the sum is an estimate.
+
+7. History of hot-spot fixes
+============================
+
+One fix has been made, the top's grid of commit 8a68afc. Its M8 and M9
+straps went from 1.6 um at 8 um pitch (20% of each layer for each net) to
+2.0 um at 6.4 um pitch (31%), the widest that the rule deck allows, and
+the bump sites from 28 to 35, every position of the 50 um grid whose
+whole 16 um pad lies inside the die. The slice has had no IR fix. The top's drop before and
+after is given in the following table, at 1.0 x as sign-off measured it.
+
+=====================================  ========  ==============  ==============  ===========================
+Run                                    Power     VDD             VSS             Worst place (um)
+=====================================  ========  ==============  ==============  ===========================
+before: layout of 62f8321, whole run   206.1 mW  2.338%          2.301%          VDD at u_slice2 (286.0,
+(configuration of 061a941),                      (16.4 mV)       (16.1 mV)       179.0), VSS at a bank-5
+runs/2026-12-25-top-route-eco.rst,                                               clock buffer (207.9, 167.4)
+section 6
+after: routed database of 8a68afc,     133.7 mW  1.206%          1.473%          VSS at (207.9, 167.4)
+``--only power,ir``,
+runs/2026-12-26-top-tree-grid.rst,
+section 6
+after: layout of fb8101a, whole run,   133.8 mW  1.211%          1.404%          (208.06, 167.67) and
+runs/2026-12-26-top-tree-grid.rst,               (8.47 mV)       (9.83 mV)       (207.90, 167.40)
+section 9
+clock-tree rebuild of the top:         to be     to be filled    to be filled    to be filled
+layout and run to be filled            filled
+=====================================  ========  ==============  ==============  ===========================
+
+The before and after of the grid change are not comparable. The run
+before it was made before the SRAM power correction of review finding R9,
+with each SRAM counted at its Liberty power of about 3.0 mW on top of its
+estimate, and each slice at 37.46 mW. The runs after it count each SRAM
+at its estimate, and 72.2 mW of the 72.4 mW less power are that
+correction. No run measured the old grid at the corrected power, or the
+new grid at the old power, so the table does not say how much of the
+change the grid made. No map and no voltage table of the top before the
+grid change were kept, so the before has only the figures above.
+
+8. Not done
+===========
+
+The following was not run or not checked:
+
+* No IR run at 1.25 x. Those figures are scaled, on the linearity of the
+  solve (section 3).
+* No flat IR analysis of the top with the slices' grids (section 6).
+* No dynamic IR drop and no check of current density. Sign-off judges
+  neither, and ir/NET.current.csv of each run was not read.
+* The SRAM power is the specification's estimate, so every figure here is
+  an estimate where SRAM current matters.
+* The top's clock-tree rebuild has no sign-off run yet. Its rows in
+  sections 4 and 7 stay open until one is made and ``make ir-report`` is
+  run on it.
