@@ -181,7 +181,9 @@ S3     c + 3    sums registered and written to the free pair
 A drain read presented at the slice ports in cycle ``c`` gives its word at
 ``out_data`` in cycle ``c + 3``. If placed timing calls for a two-stage
 multiplier, the slice gains one stage and the top's ingress delay line
-grows by one, so ``L`` (section 3.4) grows by at most two cycles.
+grows by one. ``L`` (section 3.4) then grows by at most three cycles, one
+in the delay line, one in the wait for the last write before the drain and
+one on the drain word's way out of the slice.
 
 3.2 Bank scheduling
 -------------------
@@ -208,55 +210,100 @@ at most one access per cycle, and tiles take 64 cycles.
 ---------
 
 The drain rule below is built in this first implementation. It is a
-change of the planned architecture and awaits the same design review that
-the plan had.
+change of the planned architecture and was reviewed as the plan was
+(Mealhada-RSE Design Review Findings, D1). It is kept for this release.
 
 After the last tile of a pass, the pass drains. Outputs 0 to ``q - 1``
 are read from the banks one after the other, one 64-word tile each in
 ascending word order, while ``s_axis_tready`` is held low. A drain read
-takes the word from the pair that the location map names. The next pass
-starts after the last output word has been taken (interface specification,
+takes the word from the pair that the location map names. The first drain
+read reaches the slices after the last word's sums have been written
+(section 3.4), so it never meets a pending write. The next pass starts
+after the last output word has been taken (interface specification,
 section 4.2). Back-pressure on ``m_axis_tready`` stops the drain reads and
 holds the ingress, so no output can be overwritten and no waiting rows
 have to be tracked across passes.
 
-A pass of ``k`` tiles and ``q`` outputs therefore takes ``64 k + 64 q + L``
-cycles, where the planned drain took ``64 k + 128`` for four outputs.
-Tiles still take 64 cycles, and ``words_per_cycle`` is recorded from the
-sustained run without a target. The cost is compared in the following
-table for the measured ``L = 11``.
+A pass of ``k`` tiles and ``q`` outputs, streamed with no gaps and drained
+with ``m_axis_tready`` high, therefore takes ``64 k + 64 q + L`` cycles
+from its first input word to its last output word, both counted, and
+``s_axis_tready`` is low for the last ``64 q + L`` of them. The planned
+drain took ``64 k + 128`` cycles for four outputs, but never less than
+``64 q``, since the egress carries one word per cycle. The cost is
+compared in the following table for the measured ``L = 12``.
 
 ==================================  =======  ========  ===========  ===========
 Pass                                Planned  As built  Planned      As built
                                     cycles   cycles    words/cycle  words/cycle
 ==================================  =======  ========  ===========  ===========
-10 tiles, 4 outputs                 768      907       0.83         0.71
-1 tile, 4 outputs                   192      331       0.33         0.19
-504 tiles, 4 outputs                32,384   32,523    0.996        0.992
-10 tiles, 3 outputs at ROWS = 3     640      843       1.00         0.76
+10 tiles, 4 outputs                 768      908       0.833        0.705
+1 tile, 4 outputs                   256      332       0.250        0.193
+504 tiles, 4 outputs                32,384   32,524    0.996        0.992
+10 tiles, 3 outputs at ROWS = 3     640      844       1.000        0.758
 ==================================  =======  ========  ===========  ===========
+
+The drain costs 140 cycles more than planned for a four-output pass of
+two or more tiles, 76 cycles for a one-tile pass and 204 cycles for the
+10-tile pass at ``ROWS = 3``. Tiles still take 64 cycles, which is the
+target of ``tile_cycles`` (section 11). The requirement asks for one
+512-bit word per cycle. The sustained decode stripe takes 0.992 words per
+cycle and back-to-back 10+4 encodes 0.705, and whether these meet the
+requirement is open with the customer (section 14). ``words_per_cycle``
+is therefore recorded without a target.
 
 The planned drain sent row 0 straight from the final tile, read row 1
 during the first tile of the next pass, which reads no partial sums, and
 carried the third row in the free quarter of the written pair at
-``ROWS = 3``. None of this is built, and it remains an open item.
+``ROWS = 3``. For a one-tile pass the final tile is also the first, so
+row 0 of a pass and row 1 of the pass before would have needed the same
+64 cycles of the egress, and such a pass could not take less than 256
+cycles. None of the planned drain is built, and it is a candidate for a
+later release.
 
 3.4 Pass latency
 ----------------
 
 ``L`` counts the cycles that a pass takes beyond its input and output
-words, from its first input word to its last output word. From the pins
-to a slice port a word passes four registers (pin register, skid entry,
-delay line and repeater). A tile's coefficients reach the slices three
-cycles after its first word leaves the skid buffer, so the delay line
-after the skid buffer is three stages deep, the last being the repeater.
-A drain read returns to the output register in seven cycles, so the egress
-holds seven words and issues drain reads against credits.
+words, from its first input word to its last output word with both
+counted. It equals the number of cycles between the last input word and
+the first output word. The path that sets it is given in the following
+table, where ``P`` is the cycle in which the last input word of a pass is
+taken at the pins.
 
-``L`` is 11 cycles, measured in simulation of 10+4 encode and 11-to-3
-decode passes. It must not exceed 24 cycles in any build. The next pass
-can take its first word in the cycle after the last output word of a pass
-is taken.
+=======  ==================================================================
+Cycle    Event
+=======  ==================================================================
+P        last input word taken at the pins
+P + 1    word in the input register, the head of the skid buffer
+P + 2    word in the first delay-line stage
+P + 3    word in the second delay-line stage
+P + 4    word in the repeater stage, at the slice ports (S0)
+P + 7    its sums written (S3), first drain read issued
+P + 8    drain read at the slice ports (S0)
+P + 11   drain word at the slice's ``out_data``
+P + 12   drain word in an egress entry
+P + 13   first output word in the output register, at the pins
+=======  ==================================================================
+
+From the pins to a slice port a word therefore passes four registers: the
+input register, two delay-line stages and the repeater. The input
+register is the head of a two-entry skid buffer, whose second entry holds
+a word only while the head waits. A tile's coefficients reach the slices
+three cycles after its first word leaves the skid buffer, so the delay
+line after it is three stages deep, the last being the repeater. The
+sequencer issues the first drain read in the cycle in which the last
+word's sums are written, so the read reaches the slices four cycles after
+that word. A drain word is at the pins six cycles after its read is
+issued, and the credit of a word taken there returns one cycle later. The
+egress therefore issues drain reads against seven credits and holds their
+words in six entries and the output register.
+
+``L`` is 12 cycles. The testbench measures it as ``pass_latency`` on
+encode passes of 10 tiles with 4 outputs, 3 tiles with 2 and 1 tile with
+1, and finds 12 for all three (rs_engine sign-off run on the layout of
+fb8101a). It must not exceed 24 cycles in any build. The next pass can
+take its first word in the cycle after the last output word of a pass is
+taken.
 
 4. Top-level units
 ==================
@@ -294,8 +341,10 @@ matrix are defined in the interface specification, section 4.6.
 For a 504+8 encode that streams strips 0 to 503 with ``span = 503``, the
 window holds strips 464 to 503 and the next matrix may follow tile 464.
 From that boundary the load and the remaining 39 tiles stream for
-128 + 2,496 = 2,624 cycles. The load and an 8-erasure solve take 2,304
-cycles (section 4.4), so the solve ends 320 cycles before the last tile.
+128 + 2,496 = 2,624 cycles. The load and an 8-erasure solve take 2,214
+cycles in the solver's own simulation (section 4.4), so the solve ends
+410 cycles before the end of the last tile. The testbench bounds them at
+2,272 cycles (section 11), which leaves at least 352.
 
 4.3 Sequencer and jobs
 ----------------------
@@ -355,7 +404,11 @@ target                                                            2,500
 A solve of ``e`` steps therefore stays within ``262 e + 24`` cycles with
 no other bank traffic (interface specification, section 4.4). The margin
 of the 8-erasure solve to the target is 286 cycles (11%), or about 186
-cycles with APB reads in every slot.
+cycles with APB reads in every slot. The testbench bounds the same solve
+at 2,272 cycles from its first matrix word, since it reads the end over
+APB (section 11). The reference model times a solve at the plan's bound
+of 270 cycles per step and 16 more, which with the load gives 2,304
+cycles, so its solve figures are conservative.
 
 5. Clocks and modes
 ===================
@@ -686,8 +739,12 @@ about 2,150 cycles of a 504-tile pass (6.6%), so an average over the run
 would leave out most of the solver's power. The bench therefore prints
 ``virus_start_ns`` and ``virus_end_ns`` around an interval in which
 elimination runs continuously while tiles stream with all lanes, rows and
-SRAMs active. Power activity is taken over that interval only, and the
-throughput figures of section 11 over the whole run.
+SRAMs active. Within the interval the accumulator banks are accessed in
+every cycle, and each matrix bank, which reads and writes each of its 128
+words once in an elimination step of 258 to 262 cycles (section 4.4), in
+at least 256 of every 262 cycles (97.7%). Power activity is taken over
+that interval only, and the throughput figures of section 11 over the
+whole run.
 
 10. Port budgets
 ================
@@ -753,29 +810,45 @@ the second with ``release`` set.
 ================  =====================================================  ===========================
 Figure            Meaning                                                Target
 ================  =====================================================  ===========================
-tile_cycles       mean cycles per tile within the passes                 at most 64
-solve_cycles      cycles of the longest 8-erasure solve over 512         at most 2,500
-                  columns, from its first matrix word to its last write
-words_per_cycle   data and matrix words accepted over all cycles,        recorded
-                  drains included
+tile_cycles       for each pass, the cycles from its first to its last   at most 64
+                  input data word, both counted, less the cycles that
+                  take matrix words, summed over the passes and
+                  divided by their tiles (drain cycles not counted)
+solve_cycles      cycles from the first matrix word of an 8-erasure      at most 2,500
+                  solve over 512 columns to the APB read of ``EVENT``
+                  that first shows ``solve_done``, the largest over
+                  the stripes (an upper bound on the solve)
+words_per_cycle   words taken in the run, data and matrix, over the      recorded, no target
+                  cycles from the first input word of the first pass     (section 3.3)
+                  to the last output word of the last pass
 ================  =====================================================  ===========================
 
-With ``L = 11`` and no gaps, a stripe takes 128 + 2 x 32,523 = 65,174
+The encode run prints ``pass_latency``, which is ``L`` (section 3.4) and
+must not exceed 24, and ``r7_pass_cycles``, the period of back-to-back
+encode passes of 10 tiles with 4 outputs, which is recorded.
+
+With ``L = 12`` and no gaps, a stripe takes 128 + 2 x 32,524 = 65,176
 cycles for 64,640 words, so ``words_per_cycle`` is 0.992 after the first
-stripe. The reference model (model/rs_model.py) gives the figures for any
-sequence of loads, solves and passes.
+stripe. The run also counts the first stripe's matrix load, which comes
+before the first pass, so its three stripes give 0.9924 rather than
+0.9918. The reference model (model/rs_model.py) gives the figures for any
+sequence of loads, solves and passes. Its pipeline latency still stands
+at 11, one cycle below the measured ``L``, so its passes are one cycle
+short (section 14).
 
 12. Sizes and margins
 =====================
 
 The main sizes and their margins are summarized in the following table.
+The solve figures come from the solver's own simulation and the other
+values are planned.
 
 ====================================  ===================  ===========  ===========
-Quantity                              Basis                Planned      Margin
+Quantity                              Basis                Value        Margin
 ====================================  ===================  ===========  ===========
 core period                           68.3 GB/s / 64 B     0.937 ns     --
-8-erasure solve                       section 4.4          2,304        196 cycles
-load and solve within the window      section 4.2          2,304        320 cycles
+8-erasure solve                       section 4.4          2,214        286 cycles
+load and solve within the window      section 4.2          2,214        410 cycles
 read-ahead buffer                     40 x 4 x 16 bits     2,560 bits   --
 slice cell area at 48%                section 8.2          4,160 um2    1,060 um2
 spine width                           section 8.1          89 um        1.6 um
@@ -812,8 +885,14 @@ outline is to be added to the targets as a goal.
 
 The following items are open.
 
-* The planned drain overlap (section 3.3) is not built, and the drain
-  rule as built awaits design review.
+* Whether the engine meets the requirement of one 512-bit word per cycle
+  is open with the customer. Tiles take 64 cycles, the sustained decode
+  stripe takes 0.992 words per cycle and back-to-back 10+4 encodes 0.705
+  (section 3.3).
+* The planned drain overlap (section 3.3) is not built. It is a candidate
+  for a later release.
+* The reference model's pipeline latency is 11 cycles against the
+  measured ``L`` of 12 (section 3.4).
 * The pivot broadcast span is to be measured on the routed top.
 * The slice misses setup at SS by 1.3 ps at one bank write-data pin
   (signoff/pending).
