@@ -68,6 +68,9 @@
       "+test=mbist +seed=10 +sram_fault=u_solver.u_bank5.u_sram.u_macro +sram_fault_bit=33 +sram_coupling0=u_solver.u_bank0.u_sram.u_macro:100:30:13:rise1 +sram_coupling1=u_solver.u_bank3.u_sram.u_macro:30:100:50:fall1 +sram_coupling2=u_solver.u_bank6.u_sram.u_macro:12:77:7:rise1",
       "+test=errors +seed=11",
       "+test=window +seed=12"
+    ],
+    "defines": [
+      "RS_TB_SRAM_TRACE"
     ]
   },
   "spec": "doc/specification.rst",

@@ -257,6 +257,8 @@ Condition at the first matrix word                      Outcome
 no pass running, no solve running                       accepted
 release pass running, read-ahead window open            accepted
 solve running, or MBIST running                         ``s_axis_tready`` low until it ends, then as above
+APB bank write being made (section 5.4)                 held until it is made, at most 5 cycles, then
+                                                        as above
 any other pass running or draining                      all 128 words accepted and dropped, ``err_matrix``
 ======================================================  ================================================
 
@@ -413,8 +415,14 @@ while a solve runs, because the solver leaves the banks to APB in one
 cycle of every 64. A write is refused with ``apb_pslverr`` high, and the
 bank is left unchanged, while a matrix load or a solve waits or runs, or a
 pass runs or drains. A write that is made sets the matrix state to
-invalid. Any ``BANK_CMD`` access while the core is in reset completes
-with ``apb_pslverr`` high. An access during MBIST waits until MBIST ends.
+invalid. No pass, matrix load or elimination starts while the core makes
+it. A matrix load held by the write waits at most 5 core_clk cycles, so
+with its words sent without gaps its third word is taken at most 7 cycles
+after its first. A load whose first word is already waiting when the write
+reaches the core refuses the write and waits at most 1 cycle, so its third
+word is taken at most 3 cycles after its first. Any ``BANK_CMD`` access
+while the core is in reset completes with ``apb_pslverr`` high. An access
+during MBIST waits until MBIST ends.
 
 5.5 Descriptor push
 -------------------

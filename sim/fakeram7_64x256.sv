@@ -107,6 +107,20 @@ module fakeram7_64x256 (
   end
 
   // ------------------------------------------------------------------------
+  // Enable trace for the testbench's power window
+  // ------------------------------------------------------------------------
+
+  // Only the testbench defines RS_TB_SRAM_TRACE, so that the other
+  // simulations of the netlists need no testbench package.
+`ifdef RS_TB_SRAM_TRACE
+  int trace_index;
+
+  initial trace_index = rs_tb_pkg::sram_register($sformatf("%m"), 1'b1);
+
+  always @(posedge clk) rs_tb_pkg::sram_sample(trace_index, ce_in);
+`endif
+
+  // ------------------------------------------------------------------------
   // Port
   // ------------------------------------------------------------------------
 

@@ -97,6 +97,7 @@ module rs_engine_tb;
     forever begin
       core_clk = 1'b1;
       env.core_cycle++;
+      sram_cycle = env.core_cycle;
       env.seen_m_tvalid = m_axis_tvalid;
       -> env.core_edge;
       #(real'(env.core_high_ps) / 1000.0);

@@ -1384,10 +1384,137 @@ package rs_tb_env_pkg;
         if (solve_zero_cycle[1] - 48 < virus_end) begin
           fail($sformatf("power window: the solve may have ended before cycle %0d", virus_end));
         end
+        check_sram_window(virus_start, virus_end);
         $display("FIGURE virus_start_ns %0d", longint'(real'(virus_start) * period_ns));
         $display("FIGURE virus_end_ns %0d", longint'(real'(virus_end) * period_ns));
       end
     endtask
+
+    // ========================================================================
+    // SRAM accesses in the power window
+    // ========================================================================
+
+    // a matrix bank reads and writes each of its 128 words once in an
+    // elimination step of at most 262 cycles
+    int matrix_step_accesses = 256;
+    int matrix_step_cycles   = 262;
+
+    // index just past the first key at or after from, or -1
+    function int find_text(string text, string key, int from);
+      for (int i = from; i >= 0 && i + key.len() <= text.len(); i++) begin
+        if (text.substr(i, i + key.len() - 1) == key) return i + key.len();
+      end
+      return -1;
+    endfunction
+
+    function bit is_digit(string text, int index);
+      return index >= 0 && index < text.len() && text.getc(index) >= "0" && text.getc(index) <= "9";
+    endfunction
+
+    // one-digit number right after key, from index from on, with next set past it
+    function int digit_after(string text, string key, int from, output int next);
+      int i;
+      next = -1;
+      i = find_text(text, key, from);
+      while (i >= 0) begin
+        if (is_digit(text, i) && !is_digit(text, i + 1)) begin
+          next = i + 1;
+          return int'(text.getc(i) - "0");
+        end
+        i = find_text(text, key, i);
+      end
+      return -1;
+    endfunction
+
+    // Netlists keep the instance names in flattened or escaped form, so a
+    // model is placed by the slice and bank numbers in its name.
+    // MBIST_RESULT order: bank b of slice s is 4 s + b, matrix bank r is 16 + r.
+    function int sram_slot(string name, bit wide);
+      int position;
+      int slice;
+      int bank;
+      if (wide) begin
+        slice = digit_after(name, "slice", 0, position);
+        if (slice < 0 || slice > 3) return -1;
+        bank = digit_after(name, "bank", position, position);
+        if (bank < 0 || bank > 3) return -1;
+        return 4 * slice + bank;
+      end
+      position = find_text(name, "solver", 0);
+      if (position < 0) return -1;
+      bank = digit_after(name, "bank", position, position);
+      if (bank < 0 || bank > 7) return -1;
+      return 16 + bank;
+    endfunction
+
+    function string sram_label(int slot);
+      if (slot < 16) return $sformatf("u_slice%0d.u_bank%0d", slot / 4, slot % 4);
+      return $sformatf("u_solver.u_bank%0d", slot - 16);
+    endfunction
+
+    function string sram_rtl_name(int slot);
+      if (slot < 16) return $sformatf("rs_engine_tb.dut.%s.u_macro", sram_label(slot));
+      return $sformatf("rs_engine_tb.dut.%s.u_sram.u_macro", sram_label(slot));
+    endfunction
+
+    // Chip-enable cycles of every SRAM from first to last. Accumulator banks
+    // must be enabled in every cycle, matrix banks in at least
+    // matrix_step_accesses of every matrix_step_cycles.
+    function void check_sram_window(longint first, longint last);
+      int     model_of [24];
+      int     located;
+      int     rtl_names;
+      longint cycles;
+      longint needed [24];
+      longint count [24];
+
+      foreach (model_of[slot]) model_of[slot] = -1;
+      located = 0;
+      rtl_names = 0;
+      for (int index = 0; index < sram_models && index < SRAM_MODELS; index++) begin
+        int slot;
+        slot = sram_slot(sram_name[index], sram_wide[index]);
+        if (slot < 0 || model_of[slot] >= 0) continue;
+        model_of[slot] = index;
+        located++;
+        if (sram_name[index] == sram_rtl_name(slot)) rtl_names++;
+      end
+
+      if (sram_models == 0) begin
+        fail("power window: the SRAM models report no chip enables (RS_TB_SRAM_TRACE undefined)");
+        return;
+      end
+      if (located != 24 || sram_models != 24) begin
+        fail($sformatf("power window: %0d SRAM models, %0d of 24 placed by name", sram_models, located));
+        return;
+      end
+      if (sram_misaligned != 0) begin
+        fail($sformatf("power window: SRAM enables sampled out of step with core_clk %0d times", sram_misaligned));
+        return;
+      end
+      if (first < 1 || last >= SRAM_TRACE_CYCLES || last < first) begin
+        fail($sformatf("power window: cycles %0d to %0d lie outside the SRAM trace", first, last));
+        return;
+      end
+
+      cycles = last - first + 1;
+      $display("SRAM chip-enable cycles in the power window, cycles %0d to %0d (%0d cycles)", first, last, cycles);
+      if (rtl_names != 24) note("SRAM models placed by the slice and bank numbers in their netlist names");
+      $display("  %-16s %8s %8s %8s", "SRAM", "enabled", "needed", "share");
+      for (int slot = 0; slot < 24; slot++) begin
+        count[slot] = 0;
+        for (longint c = first; c <= last; c++) count[slot] += sram_active[model_of[slot]][c];
+        needed[slot] = (slot < 16) ? cycles : (cycles * matrix_step_accesses) / matrix_step_cycles;
+        $display("  %s %8d %8d %7.2f%%", sram_label(slot), count[slot], needed[slot],
+                 100.0 * real'(count[slot]) / real'(cycles));
+      end
+      for (int slot = 0; slot < 24; slot++) begin
+        if (count[slot] < needed[slot]) begin
+          fail($sformatf("power window: %s enabled in %0d of %0d cycles, needs %0d", sram_label(slot), count[slot],
+                         cycles, needed[slot]));
+        end
+      end
+    endfunction
 
     // ========================================================================
     // backpressure (R4)
@@ -1661,6 +1788,91 @@ package rs_tb_env_pkg;
       check_bank(bank, address, what);
     endtask
 
+    // A matrix load whose first word meets an accepted bank write waits at
+    // the head until the write is made, and one whose first word waits there
+    // already refuses the write. The first word is sent a swept number of
+    // core_clk cycles after the apb_pclk edge that raises the request toward
+    // the core, so that one offset brings it to the head in the first cycle
+    // of the write. With no gaps, the stall is the delay of the third word
+    // beyond two cycles.
+    int bank_hold_made_limit    = 5;
+    int bank_hold_refused_limit = 1;
+    bit bank_hold_done          = 1'b0;
+    bit bank_hold_refused       = 1'b0;
+
+    task bank_write_meets_load();
+      bit [63:0] written;
+      int        bank;
+      int        address;
+      int        worst;
+      int        made;
+      int        trials;
+
+      bank = rand_range(0, 7);
+      address = rand_range(0, 127);
+      written = {rand32(), rand32()};
+      apb_write(REG_BANK_ADDR, {21'h0, 3'(bank), 1'b0, 7'(address)});
+      apb_write(REG_BANK_WDATA_LO, written[31:0]);
+      apb_write(REG_BANK_WDATA_HI, written[63:32]);
+      model.stage_random(rand32());
+      worst = -1;
+      made = 0;
+      trials = 12;
+
+      for (int offset = 0; offset < trials; offset++) begin
+        int gate;
+        int done_gate;
+        int setups;
+        int stall;
+        int limit;
+
+        gate = new_gate();
+        done_gate = new_gate();
+        stream_log.delete();
+        stream_log_on = 1'b1;
+        void'(matrix_send(1'b1, gate, FRAME_OK, 0, 0, done_gate));
+        setups = apb_setup_count;
+        bank_hold_done = 1'b0;
+        fork
+          begin
+            apb_xfer(1'b1, REG_BANK_CMD, 32'h1, 4'hF);
+            bank_hold_refused = apb_slverr;
+            bank_hold_done = 1'b1;
+          end
+        join_none
+
+        // the request leaves the APB side two edges after the setup phase
+        wait (apb_setup_count != setups);
+        wait_apb(2);
+        wait_core(offset);
+        open_gate(gate);
+        wait (bank_hold_done);
+        wait_gate_open(done_gate, 2000, "matrix load after a bank write");
+        stream_log_on = 1'b0;
+        wait_core(20);
+
+        stall = int'(stream_log[2] - stream_log[0]) - 2;
+        limit = bank_hold_refused ? bank_hold_refused_limit : bank_hold_made_limit;
+        if (!bank_hold_refused) begin
+          made++;
+          if (stall > worst) worst = stall;
+        end
+        if (stall > limit) begin
+          fail($sformatf("matrix load meeting a bank write that was %0s: third word %0d cycles after the first, at most %0d",
+                         bank_hold_refused ? "refused" : "made", stall + 2, limit + 2));
+        end
+      end
+
+      model.state = STATE_RAW;
+      check_bank(bank, address, "load after a bank write");
+      note($sformatf("bank write meeting a load: %0d of %0d writes made, longest stall %0d cycles", made, trials, worst));
+      if (made == 0 || made == trials) fail("bank write meeting a load: the sweep never crossed the start of the write");
+      if (worst < bank_hold_made_limit) begin
+        fail($sformatf("bank write meeting a load: longest stall %0d cycles, so the bound of %0d was not reached", worst,
+                       bank_hold_made_limit));
+      end
+    endtask
+
     task test_errors();
       int strips[$];
       int erased [8];
@@ -1876,6 +2088,8 @@ package rs_tb_env_pkg;
       range_list(strips, 0, 1);
       run_pass(strips, 1, 0, 1'b1, 1'b0, 0, 13, rand32());
       check_idle("pass after a bank write");
+      bank_write_meets_load();
+      check_idle("bank write meeting a load");
 
       // BANK_CMD back to back at the nominal clock, then with core_clk slowed
       // below apb_pclk so that the core takes each command one or more

@@ -198,6 +198,45 @@ package rs_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------------------
+  // SRAM enable trace
+  // ------------------------------------------------------------------------
+
+  // The SRAM models report their chip enables here, since the testbench
+  // does not reach inside the design. Each registers its instance name and
+  // records its enable at every core_clk edge up to SRAM_TRACE_CYCLES - 1.
+  localparam int SRAM_MODELS       = 32;
+  localparam int SRAM_TRACE_CYCLES = 131072;
+
+  string  sram_name   [SRAM_MODELS];
+  bit     sram_wide   [SRAM_MODELS];
+  longint sram_seen   [SRAM_MODELS];
+  bit     sram_active [SRAM_MODELS][SRAM_TRACE_CYCLES];
+  int     sram_models     = 0;
+  int     sram_misaligned = 0;
+  longint sram_cycle      = 0;
+
+  function automatic int sram_register(string name, bit wide);
+    int index;
+    index = sram_models;
+    sram_models++;
+    if (index < SRAM_MODELS) begin
+      sram_name[index] = name;
+      sram_wide[index] = wide;
+      sram_seen[index] = -1;
+    end
+    return index;
+  endfunction
+
+  // sram_cycle is set by the testbench clock before the edge acts, so every
+  // model must see each cycle number once and in order
+  function automatic void sram_sample(int index, bit enable);
+    if (index >= SRAM_MODELS) return;
+    if (sram_seen[index] >= 0 && sram_cycle != sram_seen[index] + 1) sram_misaligned++;
+    sram_seen[index] = sram_cycle;
+    if (sram_cycle >= 0 && sram_cycle < SRAM_TRACE_CYCLES) sram_active[index][sram_cycle] = enable;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Engine model: matrix, elimination, tiles and accumulators
   // ------------------------------------------------------------------------
 
