@@ -228,57 +228,6 @@ foreach entry $banks {
 }
 
 # --------------------------------------------------------------------------
-# Leaf buffers to their registers
-# --------------------------------------------------------------------------
-
-# The tree builder puts a gated tree's leaf buffers on the points of its
-# H-tree, which can lie 30 um beside the registers that they drive. Such a
-# leaf's wire broke the clock-pin slew limit at TT, so each leaf buffer of
-# a gated tree farther than 8 um from the middle of its loads moves there.
-# The register tree's leaves stand at the middle of their clusters.
-proc clock_buffer_loads {inst} {
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
-}
-
-if {$level eq "rs_engine"} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_*__f_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set leaf 1
-    foreach load [clock_buffer_loads $inst] {
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        set leaf 0
-        break
-      }
-      lassign [$load getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {!$leaf || [llength $xs] == 0} {
-      continue
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [$inst getLocation] leaf_x leaf_y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) > [ord::microns_to_dbu 8.0]} {
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  utl::info FLW 312 "$moved leaf buffers moved to the middle of their registers."
-}
-
-# --------------------------------------------------------------------------
 # Root, trunk and slice branches
 # --------------------------------------------------------------------------
 
@@ -312,7 +261,6 @@ proc centre {box} {
 }
 
 set slice_buffers {}
-set trunk_buffers {}
 if {[llength $slices] > 0} {
   set port_net [lindex $slices 0 1]
   lassign [centre [[lindex [$port_net getBTerms] 0] getBBox]] port_x port_y
@@ -376,23 +324,13 @@ if {[llength $slices] > 0} {
 }
 
 # --------------------------------------------------------------------------
-# Clock buffers apart
+# Level's own placement rules
 # --------------------------------------------------------------------------
 
-# The roots of the solver banks' gated trees and the register tree's delay
-# buffers stood 30 to a 12 um square beside bank 7, the worst point of IR
-# drop on both rails. Every clock buffer keeps a micron free on each side.
-if {$level eq "rs_engine"} {
-  set clock_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match BUF* [[$inst getMaster] getName]] &&
-        ([regexp {^(clkbuf|delaybuf|clkload|clock_|slice_clock)} $name] || [string match *_clkbuf $name])} {
-      lappend clock_cells $name
-    }
-  }
-  set_placement_padding -instances [get_cells $clock_cells] -left 18 -right 18
-  utl::info FLW 314 "[llength $clock_cells] clock buffers padded."
+# Kept in a file of the level's own, named in the Makefile among the top's
+# tree-stage inputs, so that a change to it leaves the slice's stamps.
+if {[file exists flow/cts_${level}.tcl]} {
+  source flow/cts_${level}.tcl
 }
 
 detailed_placement
