@@ -243,7 +243,7 @@ STREAM = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 
 # The top's tree balances the slices with their own insertion delay.
 CTS_NEEDS_rs_engine := $(foreach corner,ss ff,build/rs_slice/abstract/rs_slice_$(corner)_latency.rpt) \
-                       flow/cts_rs_engine.tcl
+                       flow/cts_rs_engine.tcl flow/cts_rs_engine_balance.tcl
 
 # The top reads the finished slice's abstract, and every stage that times
 # the top reads its Liberty views.

@@ -228,107 +228,12 @@ foreach entry $banks {
 }
 
 # --------------------------------------------------------------------------
-# Root, trunk and slice branches
+# Level's own distribution
 # --------------------------------------------------------------------------
 
-# The top's distribution: a root buffer beside the clock port, a trunk down
-# the spine to a tap point at the middle of the four slice clock pins, and
-# from the tap the register tree and an H of equal branches to the slices.
-# The branches' delay is set below, after the tree is timed.
-proc place_beside {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-proc clock_buffer {name master input} {
-  set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
-proc move_loads {from to} {
-  foreach iterm [$from getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $to
-    }
-  }
-}
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set slice_buffers {}
-if {[llength $slices] > 0} {
-  set port_net [lindex $slices 0 1]
-  lassign [centre [[lindex [$port_net getBTerms] 0] getBBox]] port_x port_y
-  set core [$block getCoreArea]
-
-  set pin_xs {}
-  set pin_ys {}
-  foreach entry $slices {
-    lassign [centre [[[lindex $entry 0] findITerm core_clk] getBBox]] x y
-    lappend pin_xs $x
-    lappend pin_ys $y
-  }
-  set tap_x [expr {round([tcl::mathop::+ {*}$pin_xs] / double([llength $pin_xs]))}]
-  set tap_y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
-  set root_y [expr {$port_y > ([$core yMin] + [$core yMax]) / 2 ?
-                    [$core yMax] - [ord::microns_to_dbu 4.0] : [$core yMin] + [ord::microns_to_dbu 4.0]}]
-
-  # Trunk
-  set tree_loads [odb::dbNet_create $block clock_tap_net]
-  $tree_loads setSigType CLOCK
-  move_loads $port_net $tree_loads
-  set root  [clock_buffer clock_root  BUFx12_ASAP7_75t_L $port_net]
-  set trunk [clock_buffer clock_trunk BUFx12_ASAP7_75t_L [[$root findITerm Y] getNet]]
-  set tap   [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clock_tap]
-  [$tap findITerm A] connect [[$trunk findITerm Y] getNet]
-  [$tap findITerm Y] connect $tree_loads
-  place_beside $root  $port_x $root_y
-  place_beside $trunk [expr {($port_x + $tap_x) / 2}] [expr {($root_y + $tap_y) / 2}]
-  place_beside $tap   $tap_x $tap_y
-  set tap_net $tree_loads
-
-  # Slice branches: one buffer at the tap, one for each side of the spine
-  # level with the tap, and one beside each slice clock pin.
-  set branch [clock_buffer slice_clock_branch BUFx12_ASAP7_75t_L $tap_net]
-  place_beside $branch $tap_x [expr {$tap_y - [ord::microns_to_dbu 1.0]}]
-  set sides {}
-  foreach entry $slices {
-    set inst [lindex $entry 0]
-    lassign [centre [[$inst findITerm core_clk] getBBox]] pin_x pin_y
-    set side [expr {$pin_x < $tap_x ? "west" : "east"}]
-    if {![dict exists $sides $side]} {
-      set buffer [clock_buffer slice_clock_$side BUFx12_ASAP7_75t_L [[$branch findITerm Y] getNet]]
-      set offset [expr {($side eq "west" ? 1 : -1) * [ord::microns_to_dbu 5.0]}]
-      place_beside $buffer [expr {$pin_x + $offset}] $tap_y
-      dict set sides $side $buffer
-    }
-    set feed   [[[dict get $sides $side] findITerm Y] getNet]
-    set buffer [clock_buffer "[$inst getName]_clkbuf" BUFx12_ASAP7_75t_L $feed]
-    set pin [$inst findITerm core_clk]
-    $pin connect [[$buffer findITerm Y] getNet]
-
-    # Outside the slice, on the side of its clock pin.
-    set slice_box [$inst getBBox]
-    set outward [expr {2 * $pin_x < [$slice_box xMin] + [$slice_box xMax] ? -1 : 1}]
-    set edge [expr {$outward < 0 ? [$slice_box xMin] : [$slice_box xMax]}]
-    place_beside $buffer [expr {$edge + $outward * [ord::microns_to_dbu 3.0]}] $pin_y
-    lappend slice_buffers [$inst getName]
-  }
-  utl::info FLW 313 [format "Clock tap at (%.1f, %.1f) um, %d slice branches." \
-    [microns $tap_x] [microns $tap_y] [llength $slice_buffers]]
-}
-
-# --------------------------------------------------------------------------
-# Level's own placement rules
-# --------------------------------------------------------------------------
-
-# Kept in a file of the level's own, named in the Makefile among the top's
-# tree-stage inputs, so that a change to it leaves the slice's stamps.
+# The top's trunk, slice branches and placement rules are kept in files of
+# the level's own, named in the Makefile among the top's tree-stage inputs,
+# so that a change to them leaves the slice's stamps as they are.
 if {[file exists flow/cts_${level}.tcl]} {
   source flow/cts_${level}.tcl
 }
@@ -390,103 +295,11 @@ if {$level eq "rs_engine"} {
 }
 
 # --------------------------------------------------------------------------
-# Slice balance
+# Level's own balance
 # --------------------------------------------------------------------------
 
-# A slice register should see the top registers' mean arrival, so its
-# clock pin should be reached that much earlier than the slice's own
-# insertion delay, which the slice's abstract session measured on its
-# extracted layout. Delay buffers go ahead of the slice branches if the
-# pins are early, or ahead of the register tree if they are late, until
-# the gap is under half a buffer's delay. The balance is judged at SS.
-proc slice_pin_arrivals {names corner} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach name $names {
-    set vertex [lindex [[get_pins $name/core_clk] vertices] 0]
-    lappend times [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner] * 1e12}]
-  }
-  return $times
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-proc top_register_mean {corner slices} {
-  set times {}
-  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-    if {[lsearch -exact $slices [lindex [split $pin /] 0]] < 0} {
-      lappend times [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  return [mean $times]
-}
-proc slice_latency {corner} {
-  global abstract
-  set handle [open $abstract/rs_slice_${corner}_latency.rpt]
-  regexp -line "^$corner\\s+\\S+\\s+\\S+\\s+(\\S+)" [read $handle] -> latency
-  close $handle
-  return $latency
-}
-
-if {[llength $slice_buffers] > 0} {
-  set latency  [slice_latency ss]
-  set top_mean [top_register_mean ss $slice_buffers]
-  set arrival  [mean [slice_pin_arrivals $slice_buffers ss]]
-  set gap      [expr {$top_mean - $latency - $arrival}]
-  set side     [expr {$gap > 0 ? "slices" : "registers"}]
-  set delays   0
-  set step     0.0
-  while {$delays < 12 && abs($gap) > max(10.0, $step / 2) && ($gap > 0) == ($side eq "slices")} {
-    set tap_net [$block findNet clock_tap_net]
-    set delay [clock_buffer clock_delay_$side$delays BUFx4_ASAP7_75t_L $tap_net]
-    set delay_net [[$delay findITerm Y] getNet]
-    if {$side eq "slices"} {
-      set head [[$block findInst slice_clock_branch] findITerm A]
-      set input [$head getNet]
-      $head disconnect
-      $head connect $delay_net
-      [$delay findITerm A] disconnect
-      [$delay findITerm A] connect $input
-      lassign [[$block findInst slice_clock_branch] getLocation] x y
-      place_beside $delay $x [expr {$y - [ord::microns_to_dbu 1.0] * ($delays + 1)}]
-    } else {
-      foreach iterm [$tap_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && $inst ne $delay && [$inst getName] ne "slice_clock_branch" &&
-            ![string match clock_delay_slices* [$inst getName]]} {
-          $iterm disconnect
-          $iterm connect $delay_net
-        }
-      }
-      lassign [[$block findInst clock_tap] getLocation] x y
-      place_beside $delay $x [expr {$y + [ord::microns_to_dbu 1.0] * ($delays + 1)}]
-    }
-    incr delays
-    estimate_parasitics -placement
-    set before   $gap
-    set top_mean [top_register_mean ss $slice_buffers]
-    set arrival  [mean [slice_pin_arrivals $slice_buffers ss]]
-    set gap      [expr {$top_mean - $latency - $arrival}]
-    set step     [expr {abs($gap - $before)}]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  set handle [open $reports/5_cts_slices.rpt w]
-  puts $handle [format "%-8s %-10s %10s %10s %10s %10s" corner slice "pin (ps)" "insertion" "registers" "to top"]
-  foreach corner {ss ff} {
-    set insertion [slice_latency $corner]
-    set top_mean  [top_register_mean $corner $slice_buffers]
-    puts $handle [format "%-8s %-10s %10s %10s %10.1f %10.1f" $corner top "" "" $top_mean 0.0]
-    foreach name $slice_buffers time [slice_pin_arrivals $slice_buffers $corner] {
-      puts $handle [format "%-8s %-10s %10.1f %10.1f %10.1f %10.1f" $corner $name $time $insertion \
-        [expr {$time + $insertion}] [expr {$time + $insertion - $top_mean}]]
-    }
-  }
-  puts $handle ""
-  puts $handle "delay buffers ahead of the $side: $delays"
-  close $handle
-  puts [read [open $reports/5_cts_slices.rpt]]
+if {[file exists flow/cts_${level}_balance.tcl]} {
+  source flow/cts_${level}_balance.tcl
 }
 
 # --------------------------------------------------------------------------

@@ -59,18 +59,51 @@ proc scan_arrival {inst} {
 }
 
 # Falling arrival, leaf net by leaf net, and by place within a leaf net.
-proc scan_clock_order {segment} {
+# Leaf nets within a window of arrival are taken nearest first, since a
+# strict order by arrival sends the chain back and forth across the die
+# wherever arrival and place do not follow each other: on the top's tree
+# with its trunk, the chains' wire grew by 70,000 um and global routing
+# overflowed. A shift path inside the window can launch up to its width
+# before it captures, which the hold repair after this step covers.
+proc scan_clock_order {segment {window 10.0}} {
   set groups {}
   foreach flop $segment {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set keyed {}
+  set leaves {}
   dict for {leaf flops} $groups {
-    lappend keyed [list [scan_arrival [lindex $flops 0]] [scan_order $flops 5.0]]
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend leaves [list [scan_arrival [lindex $flops 0]] [scan_order $flops 5.0] \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
+  set leaves [lsort -real -decreasing -index 0 $leaves]
+
   set result {}
-  foreach item [lsort -real -decreasing -index 0 $keyed] {
-    lappend result {*}[lindex $item 1]
+  lassign [lindex $leaves 0] - - at_x at_y
+  while {[llength $leaves] > 0} {
+    set latest [lindex $leaves 0 0]
+    set best   0
+    set gap    inf
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+      lassign [lindex $leaves $index] arrival flops x y
+      if {$arrival < $latest - $window} {
+        break
+      }
+      set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+      if {$distance < $gap} {
+        set gap  $distance
+        set best $index
+      }
+    }
+    lassign [lindex $leaves $best] - flops at_x at_y
+    lappend result {*}$flops
+    set leaves [lreplace $leaves $best $best]
   }
   return $result
 }
