@@ -61,8 +61,9 @@ slice                   25.46 mW     31.83 mW      45.5 mA
 top, slices included    133.8 mW     167.2 mW      238.9 mA
 ======================  ===========  ============  ==================
 
-These figures come from the runs of section 3. The top's figure is above
-the design specification's estimate of about 92 mW (section 9.2). The
+These figures come from the runs of section 3, which the design
+specification's section 9.2 now quotes in place of its estimate of about
+92 mW made before the layout. The
 SRAMs of both levels draw 35.2 mW of it, close to their 34.4 mW estimate, and the
 standard cells of both levels the other 98.5 mW. The SRAM figures are
 estimates, and glitch power is left out, since the activity comes from a
