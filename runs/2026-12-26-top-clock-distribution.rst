@@ -214,3 +214,57 @@ columns (147.9 to 205.3 um by 68.1 to 167.4 um) 18 sites of padding on
 each side, 174 cells. Padding every clock buffer in that area (467, with
 leaves) or in the whole top (1,720), as the first builds did, spread the
 read-ahead buffer's arrays as well.
+
+6. The top routed on the new tree (9663f25)
+===========================================
+
+``make ... rs_engine-route THREADS=12`` ran the tree stage (335 s) and
+the route stage (6,654 s). Global routing needed 3 extra iterations and
+ended without overflow. On global-route parasitics:
+
+======  ===============  ===============  ================  ================
+corner  WNS before       hold before      WNS after repair  hold after repair
+======  ===============  ===============  ================  ================
+ss      -9.3 ps          -32.0 ps         +4.3 ps           +12.0 ps
+ff      +207.7 ps        -18.5 ps         +180.2 ps         -13.7 ps
+======  ===============  ===============  ================  ================
+
+The repair inserted 36 buffers and 342 hold buffers and resized 136
+cells. 8a68afc's route stage had ended at +26.7 ps of setup and +4.2 ps
+of hold. The hold left at FF is on the ingress pipeline, from
+``u_ingress.r2_data`` to ``u_ingress.r3_data``, whose two gated trees
+were split differently in the tree stage; the ECO repairs hold on the
+extracted parasitics. The detailed router's passes:
+
+====  ===========  ===========
+Pass  violations   minutes
+====  ===========  ===========
+0     17,314       19.0
+1     2,088        27.0
+2     1,556        17.1
+3     52           12.4
+4     8            8.0
+5     7            2.9
+6     0            16.8
+====  ===========  ===========
+
+Detailed routing took 103 minutes with a peak of 27.6 GB, against 99
+minutes for 8a68afc.
+
+7. Not done in this run
+=======================
+
+The ECO, final stage, sign-off and the project's own checks have not yet
+run on this route, so the flat-timing balance of the slices, the
+clock-pin slew at TT and the IR drop at the solver after the padding are
+measured only on the tree stage's placement parasitics. The slice's
+stages from the tree on ran again on 4 threads beside the top, since the
+tree stage's script changed (their layout is expected to equal the
+signed-off one, as in runs/2026-12-26-top-tree-grid.rst, section 7; not
+yet compared).
+
+The clock nets of the routed top, with signal and supply nets left out,
+are drawn in doc/figures/rs_engine_6_route_clock.png (layout of 9663f25's
+route stage), by ``LEVEL=rs_engine STAGE=6_route
+PICTURE=doc/figures/rs_engine_6_route_clock.png WIDTH=1000 CLOCK_ONLY=1
+openroad -exit scripts/picture.tcl``.

@@ -52,6 +52,7 @@ rs_engine   8a68afc    route     +26.7   0            +4.2       0           0  
 rs_engine   6a6a60d    eco       +19.7   0            -3.0       0           0       --         2026-12-26-top-tree-grid.rst
 rs_engine   fb8101a    signoff   +18.6   0            +4.6       --          0       9,332      2026-12-26-top-tree-grid.rst
 rs_engine   9663f25    cts       +22.0   0            +10.5      --          --      9,279      2026-12-26-top-clock-distribution.rst
+rs_engine   9663f25    route     +4.3    0            -13.7      0           0       --         2026-12-26-top-clock-distribution.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

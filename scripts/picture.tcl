@@ -10,5 +10,10 @@ if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }
 read_db build/$::env(LEVEL)/$::env(STAGE).odb
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE)
+
+# With CLOCK_ONLY set, the signal nets are left out to show the clock tree.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(CLOCK_ONLY)]} {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -width $width {*}$options $::env(PICTURE)
