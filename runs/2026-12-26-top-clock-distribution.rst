@@ -257,11 +257,22 @@ minutes for 8a68afc.
 The ECO, final stage, sign-off and the project's own checks have not yet
 run on this route, so the flat-timing balance of the slices, the
 clock-pin slew at TT and the IR drop at the solver after the padding are
-measured only on the tree stage's placement parasitics. The slice's
-stages from the tree on ran again on 4 threads beside the top, since the
-tree stage's script changed (their layout is expected to equal the
-signed-off one, as in runs/2026-12-26-top-tree-grid.rst, section 7; not
-yet compared).
+measured only on the tree stage's placement parasitics.
+
+8. The slice rebuilt with the current scripts
+=============================================
+
+The slice's stages from the tree on were stale against the scripts of this
+change, which concern only the top. ``make rs_slice-abstract THREADS=4``
+ran them again beside the top at low priority: tree 147 s, route 4,304 s,
+ECO 3,305 s, final 80 s (its hold step swapped no register), abstract
+61 s. The router's passes in the ECO went 7,802, 1,084 and 878 violations
+as before. The final DEF equals the signed-off one of 1a184e3 line for
+line (header lines aside), and the final netlist, the LEF, the three
+Liberty views and the latency reports are equal byte for byte, so the
+top's stamps that read the slice's views stand. ``make rs_slice-views``
+and ``make rs_slice-views-check`` then gave ``VIEWS CHECK PASS``. No
+slice stamp is stale at 9663f25's scripts.
 
 The clock nets of the routed top, with signal and supply nets left out,
 are drawn in doc/figures/rs_engine_6_route_clock.png (layout of 9663f25's

@@ -63,10 +63,11 @@ Open:
   buffers (was 6,222). The top is being rebuilt from that stage; its
   route, ECO, final stage and sign-off on it are not done yet, so every
   rs_engine figure below is still that of fb8101a.
-- The slice's stages from the tree on are stale against the current
-  scripts (changes that concern only the top) and are being run again; a
-  `make signoff` from a clean checkout with an empty build folder has not
-  been run.
+- The slice's stages from the tree on were run again with the current
+  scripts and gave the signed-off layout of 1a184e3 exactly (DEF, netlist
+  and views equal; runs/2026-12-26-top-clock-distribution.rst, section 8).
+  A `make signoff` from a clean checkout with an empty build folder has
+  not been run.
 - Every miss stands in `signoff/pending` with its figure.
 
 The static IR drop of the last sign-off runs is recorded in
