@@ -7,6 +7,9 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := place
 
 THREADS       ?= 4
+# Placement and routing give the same layout again only at the same thread
+# count, so the flow stages run at a fixed count, whatever THREADS says.
+FLOW_THREADS  := 8
 LEVELS        := rs_slice rs_engine
 
 # ABC hangs with a long TMPDIR when TERM is unset, as in CI.
@@ -82,8 +85,8 @@ define stage
 	fi
 endef
 
-OPENROAD = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
-           openroad -exit -no_splash -threads $(THREADS) $(2)
+OPENROAD = LEVEL=$(1) BUILD=build/$(1) THREADS=$(FLOW_THREADS) \
+           openroad -exit -no_splash -threads $(FLOW_THREADS) $(2)
 
 # --------------------------------------------------------------------------
 # Liberty copies
@@ -338,10 +341,12 @@ function: $(addprefix function-,$(LEVELS))
 early:    $(addprefix early-,$(LEVELS))
 own:      $(addprefix report-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck flat views-check mbist-engine
 
-# A failed level does not stop the rest: every check runs once.
+# A failed level does not stop the rest: every check runs once. The top is
+# built while the slice's sign-off runs.
 signoff:
 	status=0; \
-	for target in signoff-rs_slice signoff-rs_engine report-rs_slice report-rs_engine \
+	$(MAKE) --no-print-directory -j2 signoff-rs_slice rs_engine-views || status=1; \
+	for target in signoff-rs_engine report-rs_slice report-rs_engine \
 	              scan-rs_slice scan-rs_engine xcheck flat views-check mbist-engine; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
