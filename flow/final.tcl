@@ -5,10 +5,10 @@
 source flow/common.tcl
 source flow/cts_reports.tcl
 
-# The hold step reads the SDC, with its port budgets, in a session of its
+# The Vt swaps read the SDC, with its port budgets, in a session of their
 # own, so that this one reads it once, after extraction.
-exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_hold.tcl >@ stdout 2>@ stderr
-load_design $build/7_hold.odb
+exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_vt.tcl >@ stdout 2>@ stderr
+load_design $build/7_vt.odb
 
 set reports $build/reports
 set block   [ord::get_db_block]
