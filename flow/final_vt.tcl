@@ -30,10 +30,12 @@ proc flavour {master step} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
 }
 
-proc worst_hold_through {cell} {
+# Worst slack of the paths through a cell's outputs, min for hold and max
+# for setup.
+proc worst_through {cell delay} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay min -through $pin] {
+    foreach path [find_timing_paths -path_delay $delay -through $pin] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
@@ -79,7 +81,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set kept 0
   foreach {name inst from to} $swaps {
-    set hold [worst_hold_through [get_cells $name]]
+    set hold [worst_through [get_cells $name] min]
     if {$hold < $hold_keep} {
       $inst swapMaster $from
       puts $handle [format "%-6d %-56s %-24s undone: hold %.1f ps" $round $name [$from getName] $hold]
@@ -124,7 +126,7 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     $inst swapMaster $to
-    set hold [worst_hold_through [get_cells $name]]
+    set hold [worst_through [get_cells $name] min]
     if {$hold < $hold_keep} {
       $inst swapMaster $from
       puts $handle [format "%-6d %-56s %-24s undone: hold %.1f ps" $round $name [$from getName] $hold]
@@ -148,16 +150,6 @@ close $handle
 set hold_target [dict get {rs_slice 2.0 rs_engine 7.0} $level]
 set setup_keep  20.0
 
-proc worst_setup_through {cell} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay max -through $pin] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
-
 set handle [open $reports/7_final_hold_swaps.rpt w]
 puts $handle [format "%-6s %-56s %-24s %-24s %10s %10s" round cell from to "hold (ps)" "setup (ps)"]
 set swapped 0
@@ -180,7 +172,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$twin eq "NULL"} {
       continue
     }
-    set setup [worst_setup_through [get_cells $name]]
+    set setup [worst_through [get_cells $name] max]
     if {$setup < $setup_keep} {
       puts $handle [format "%-6d %-56s %-24s kept: setup %.1f ps" $round $name [$master getName] $setup]
       continue
