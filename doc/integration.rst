@@ -87,8 +87,8 @@ so the chip's tree must reach the router's registers at the same time.
 =====================  ========================  ========  ========  ======
 Clock at registers     SS (ps)                   TT (ps)   FF (ps)   Source
 =====================  ========================  ========  ========  ======
-rs_engine core_clk     392.8 (349.2 to 462.8)    290.0     232.7     TR
-rs_engine apb_clk      160.0 (146.3 to 177.5)    115.9     91.6      TR
+rs_engine core_clk     445.3 (387.7 to 513.5)    331.2     266.1     TR
+rs_engine apb_clk      160.2 (147.0 to 175.5)    116.0     91.7      TR
 rs_slice alone         249.2 (224.5 to 280.1)    180.5     141.8     SR
 =====================  ========================  ========  ========  ======
 
@@ -289,9 +289,9 @@ an estimate, since each SRAM counts at the specification's figure
 ==================================  ===========  ======
 Item                                Value        Source
 ==================================  ===========  ======
-top with slices, virus load at TT   133.8 mW     TS
-the same at 1.25 times              167.2 mW     TS
-supply current at 1.25 times        238.9 mA     TS
+top with slices, virus load at TT   134.3 mW     TS
+the same at 1.25 times              167.9 mW     TS
+supply current at 1.25 times        239.8 mA     TS
 one slice alone, virus load at TT   25.46 mW     SS
 ==================================  ===========  ======
 
@@ -462,21 +462,21 @@ IR drop                                    from that power
 ==========================
 
 The figures of these notes come from the runs listed in the following
-table. The top's layout was made by the flow of fb8101a, which fbd1cdc
-leaves unchanged.
+table. The top's layout is that of b9a07d5: its tree and route were made
+by the scripts of 9663f25, its ECO by those of b9a07d5, which leaves the
+ECO unchanged, and its final stage by b9a07d5.
 
 =====  ==================================================================  ========================
 Key    Run                                                                 Layout, commit
 =====  ==================================================================  ========================
-T      top's final database, DEF and grid reports (flow stages)            top, fbd1cdc
+T      top's final database, DEF and grid reports (flow stages)            top, b9a07d5
 S      slice's final database and DEF (flow stages)                        slice, 1a184e3
-TS     ``signoff run signoff/rs_engine.toml``, SIGNOFF OPEN                top, fbd1cdc
+TS     ``signoff run signoff/rs_engine.toml``, SIGNOFF OPEN                top, b9a07d5
 SS     ``signoff run signoff/rs_slice.toml``, SIGNOFF PASS (configuration   slice, 1a184e3
        of 7c2c4de)
-TR     ``make report-rs_engine`` on the parasitics of TS                   top, fbd1cdc
+TR     ``make report-rs_engine`` on the parasitics of TS                   top, b9a07d5
 SR     ``make report-rs_slice`` on the parasitics of SS                    slice, 1a184e3
-V      scripts/views.tcl and scripts/read_views.tcl on T and S, run        top fbd1cdc, slice
-       directly on the final files, since ``make <level>-views`` would     1a184e3
-       first have run layout stages whose stamps were stale
-SDC    constraints/ and signoff/\*.limits.toml                             fbd1cdc
+V      ``make <level>-views`` and ``make views-check`` on T and S          top b9a07d5, slice
+                                                                           1a184e3
+SDC    constraints/ and signoff/\*.limits.toml                             b9a07d5
 =====  ==================================================================  ========================

@@ -58,22 +58,23 @@ own run. The power at both loads is given in the following table.
 Level                   1.0 x        1.25 x        Current at 1.25 x
 ======================  ===========  ============  ==================
 slice                   25.46 mW     31.83 mW      45.5 mA
-top, slices included    133.8 mW     167.2 mW      238.9 mA
+top, slices included    134.3 mW     167.9 mW      239.8 mA
 ======================  ===========  ============  ==================
 
 These figures come from the runs of section 3, which the design
 specification's section 9.2 now quotes in place of its estimate of about
 92 mW made before the layout. The
 SRAMs of both levels draw 35.2 mW of it, close to their 34.4 mW estimate, and the
-standard cells of both levels the other 98.5 mW. The SRAM figures are
+standard cells of both levels the other 99.1 mW. The SRAM figures are
 estimates, and glitch power is left out, since the activity comes from a
 simulation without cell delays.
 
 3. Runs and method
 ==================
 
-The figures of sections 2 and 4 to 6 come from the two whole sign-off
-runs listed in the following table, ``signoff run signoff/rs_slice.toml
+The figures of sections 2 and 4 to 6 come from the whole sign-off runs
+listed in the following table, the top's from b9a07d5 unless fb8101a is
+named, ``signoff run signoff/rs_slice.toml
 --record`` and ``signoff run signoff/rs_engine.toml``. Their output
 folders were checked against the layouts: the layout hash in each run's
 report.json equals that of the level's final database in the build, and
@@ -84,8 +85,11 @@ Level  Layout and configuration         Verdict         Record
 =====  ===============================  ==============  ======================================
 slice  1a184e3, configuration of        PASS            runs/2026-12-26-top-tree-grid.rst,
        7c2c4de                                          section 1
-top    fb8101a                          OPEN (clock     runs/2026-12-26-top-tree-grid.rst,
-                                        pins, record)   section 9
+top    b9a07d5                          OPEN (port-     runs/2026-12-26-top-eco-signoff.rst,
+                                        register skew,  section 3
+                                        record)
+top    fb8101a, before the clock-tree   OPEN (clock     runs/2026-12-26-top-tree-grid.rst,
+       rebuild                          pins, record)   section 9
 =====  ===============================  ==============  ======================================
 
 The sign-off IR step solves each net once at the workload's power
@@ -117,8 +121,8 @@ the one point that the voltage table gives them.
 ================================
 
 The worst static drop of each level and rail is given in the following
-table. The rows of the top's coming clock-tree rebuild are left for the
-figures of its sign-off run.
+table. The top's rows of fb8101a are those before the clock-tree
+rebuild.
 
 ======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
 Level   Rail  Layout              1.0 x (mV)  1.0 x     1.25 x      1.25 x    Place (um)          Instance there
@@ -129,17 +133,19 @@ slice   VSS   1a184e3             2.988       0.427%    3.735       0.534%    (9
 top     VDD   fb8101a             8.474       1.211%    10.592      1.513%    (208.06, 167.67)    max_length7776
 top     VSS   fb8101a             9.828       1.404%    12.285      1.755%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
                                                                                                   .mac_clk
-top     VDD   clock-tree rebuild  to be       to be     to be       to be     to be filled        to be filled
-              (to be filled)      filled      filled    filled      filled
-top     VSS   clock-tree rebuild  to be       to be     to be       to be     to be filled        to be filled
-              (to be filled)      filled      filled    filled      filled
+top     VDD   b9a07d5             8.534       1.219%    10.667      1.524%    (208.06, 167.67)    max_length7776
+top     VSS   b9a07d5             9.823       1.403%    12.279      1.754%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
+                                                                                                  .mac_clk
 ======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
 
 Every figure of the runs of section 3 is within its level's share at
-1.25 x. The smallest margin is the top's VSS, 0.245 percentage points
-under its 2.0%.
+1.25 x. The smallest margin is the top's VSS, 0.246 percentage points
+under its 2.0% (0.245 on fb8101a).
 
 The maps of the runs of section 3 follow, each red at its own worst point.
+The top's maps of fb8101a, from before the rebuild, are kept as
+doc/figures/rs_engine_ir_vdd_fb8101a.png and rs_engine_ir_vss_fb8101a.png
+(drawn by ``make ir-maps`` from that run).
 
 .. figure:: figures/rs_slice_ir_vdd.png
    :width: 280
@@ -154,14 +160,14 @@ The maps of the runs of section 3 follow, each red at its own worst point.
 .. figure:: figures/rs_engine_ir_vdd.png
    :width: 700
 
-   rs_engine, VDD, layout of fb8101a: worst 8.47 mV (1.211%) in the
+   rs_engine, VDD, layout of b9a07d5: worst 8.53 mV (1.219%) in the
    spine. The slices are the four points in the corners, and the dark
    rectangles are the eight matrix banks.
 
 .. figure:: figures/rs_engine_ir_vss.png
    :width: 700
 
-   rs_engine, VSS, layout of fb8101a: worst 9.83 mV (1.404%) at the
+   rs_engine, VSS, layout of b9a07d5: worst 9.82 mV (1.403%) at the
    same place.
 
 5. What draws the current at the worst points
@@ -171,46 +177,50 @@ The instances within 10 um of each worst point are summed by kind in the
 following table, as shares of the window's power. The figures come from
 ``make ir-report`` on the runs of section 3. A share far above the kind's
 share of the level's cell power marks what crowds there: over the level,
-clock buffers draw 21.6% of the top's cell power and 10.5% of the
-slice's, and hold buffers 6.7% and 14.3%.
+clock buffers draw 21.9% of the top's cell power and 10.5% of the
+slice's, and hold buffers 7.9% and 14.3%.
 
 =========================  ==========  ==========  ==========  ==========
 Kind                       Slice VDD   Slice VSS   Top VDD     Top VSS
 =========================  ==========  ==========  ==========  ==========
-clock buffers              5.6%        19.9%       34.6%       37.7%
+clock buffers              5.6%        19.9%       33.1%       36.3%
 clock gates                0           0           1.7%        1.7%
-hold buffers               38.0%       29.9%       6.8%        7.2%
-registers                  23.8%       30.2%       21.4%       21.4%
-other logic                32.5%       20.0%       35.4%       32.0%
+hold buffers               38.0%       29.9%       8.4%        8.7%
+registers                  23.8%       30.2%       21.2%       21.2%
+other logic                32.5%       20.0%       35.6%       32.0%
 SRAMs and slices           0           0           0           0
-window power               1.458 mW    0.733 mW    0.753 mW    0.745 mW
-instances                  1,598       735         1,054       1,048
-row density / level mean   1.92        1.84        1.87        1.91
+window power               1.458 mW    0.733 mW    0.755 mW    0.746 mW
+instances                  1,598       735         1,101       1,095
+row density / level mean   1.92        1.84        1.84        1.87
 =========================  ==========  ==========  ==========  ==========
 
 5.1 Top
 -------
 
 Both worst points of the top lie in the spine just east of the upper end
-of the east bank column, 15.7 um from bank 7's supply point. They sit on
-a cluster of clock buffers: five (VDD window) or six (VSS window) BUFx12
-of the tree of the solver's bank-5 multipliers
-(``clkbuf_*_u_solver.u_bank5.mac_clk``, 10.4 to 14.5 uW each), the
-register tree's ``clkbuf_2_1__f_core_clk_regs`` (26.3 uW), the tree's
-long-wire buffer ``max_length7776`` (BUFx16f, 22.2 uW) and the two delay
-buffers of ``core_clk``. The 46 and 47 clock buffers are about 4% of the
-windows' instances and draw 35 to 38% of their power, and the windows'
-rows draw 1.9 times the top's mean density. The nearest M9 pin shape is
+of the east bank column, 15.7 um from bank 7's supply point, at the same
+place as before the clock-tree rebuild. They sit on a cluster of clock
+buffers: five (VDD window) or six (VSS window) BUFx12 of the tree of the
+solver's bank-5 multipliers (``clkbuf_*_u_solver.u_bank5.mac_clk``, 10.3
+to 14.6 uW each), the tree's long-wire buffer ``max_length7776``
+(BUFx16f, 22.2 uW), the ECO's split buffer ``clock_split_602`` (16.3 uW)
+and the two delay buffers of ``core_clk``. The register tree's
+``clkbuf_2_1__f_core_clk_regs``, the largest in fb8101a's window, is
+gone from it. The 46 and 47 clock buffers are about 4% of the windows'
+instances and draw 33 to 36% of their power, and the windows' rows draw
+1.84 to 1.87 times the top's mean density. The nearest M9 pin shape is
 28.0 um away for VDD and 11.8 um for VSS.
 
 Most of the top's drop is common to its east half and not local to the
 cluster. The top's drop at the slices' points is 6.65 to 7.42 mV on VDD
 and 5.95 to 8.52 mV on VSS, and at the next VDD hot spot, 39 um south in
-the spine, 7.11 mV. The slices draw 101.8 mW of the 133.8 mW. The worst
+the spine, 7.08 mV. The slices draw 101.8 mW of the 134.3 mW. The worst
 point stands about 1.1 mV (VDD) and 1.3 mV (VSS) above the worst slice
-point. A fix of the top's worst point therefore has two levers: spread
-the spine's clock buffers, which the coming clock-tree rebuild may change,
-or lower the grid's resistance from the bumps to the slices.
+point. A fix of the top's worst point has two levers: spread the spine's
+clock buffers beyond the 10 um window, which the rebuild's padding did
+not do, or lower the grid's resistance from the bumps to the slices,
+whose M8 and M9 straps are already at the widest that the rule deck
+allows.
 
 5.2 Slice
 ---------
@@ -249,11 +259,11 @@ of the slice instance where the top's drop is largest.
 Rail  Top worst   Slice       Sum of       Top at slice          Sum at       Limit
                   worst       worsts                             slice
 ====  ==========  ==========  ===========  ====================  ===========  =======
-VDD   1.513%      0.508%      2.021%       1.324% (u_slice3)     1.832%       3.0%
-VSS   1.755%      0.534%      2.289%       1.521% (u_slice2)     2.055%       3.0%
+VDD   1.524%      0.508%      2.032%       1.324% (u_slice3)     1.832%       3.0%
+VSS   1.754%      0.534%      2.288%       1.521% (u_slice2)     2.055%       3.0%
 ====  ==========  ==========  ===========  ====================  ===========  =======
 
-The sums come from the runs of section 3 (top on the layout of fb8101a,
+The sums come from the runs of section 3 (top on the layout of b9a07d5,
 slice on the layout of 1a184e3). No flat IR analysis of the top with the
 slices' grids was made. In the slice's run its 21 M6 pins are ideal
 supplies, while in the top's run the slice's 25.46 mW is drawn from the
@@ -263,12 +273,16 @@ solver's source reads), so the sum is an estimate.
 7. History of hot-spot fixes
 ============================
 
-One fix has been made, the top's grid of commit 8a68afc. Its M8 and M9
+Two changes aimed at the top's hot spot, the grid of commit 8a68afc and
+the clock-tree rebuild of 9663f25 (final layout of b9a07d5). Its M8 and M9
 straps went from 1.6 um at 8 um pitch (20% of each layer for each net) to
 2.0 um at 6.4 um pitch (31%), the widest that the rule deck allows, and
 the bump sites from 28 to 35, every position of the 50 um grid whose
-whole 16 um pad lies inside the die. The slice has had no IR fix. The top's drop before and
-after is given in the following table, at 1.0 x as sign-off measured it.
+whole 16 um pad lies inside the die. The rebuild moved the clock root
+and the slices' branches and padded the solver's upper clock buffers in
+the tree stage (runs/2026-12-26-top-clock-distribution.rst). The slice
+has had no IR fix. The top's drop before and after is given in the
+following table, at 1.0 x as sign-off measured it.
 
 =====================================  ========  ==============  ==============  ===========================
 Run                                    Power     VDD             VSS             Worst place (um)
@@ -284,8 +298,10 @@ section 6
 after: layout of fb8101a, whole run,   133.8 mW  1.211%          1.404%          (208.06, 167.67) and
 runs/2026-12-26-top-tree-grid.rst,               (8.47 mV)       (9.83 mV)       (207.90, 167.40)
 section 9
-clock-tree rebuild of the top:         to be     to be filled    to be filled    to be filled
-layout and run to be filled            filled
+after the clock-tree rebuild: layout    134.3 mW  1.219%          1.403%          (208.06, 167.67) and
+of b9a07d5, whole run,                           (8.53 mV)       (9.82 mV)       (207.90, 167.40)
+runs/2026-12-26-top-eco-signoff.rst,
+section 5
 =====================================  ========  ==============  ==============  ===========================
 
 The before and after of the grid change are not comparable. The run
@@ -297,6 +313,20 @@ correction. No run measured the old grid at the corrected power, or the
 new grid at the old power, so the table does not say how much of the
 change the grid made. No map and no voltage table of the top before the
 grid change were kept, so the before has only the figures above.
+
+The rebuild did not lower the drop: it left the worst points where they
+were, within 0.06 mV, because the bank-5 multiplier tree's buffers stayed
+within 10 um of each other and most of the drop is the grid's path to the
+east half (section 5.1). Its timing before and after is given in the
+following table, from the two sign-off runs.
+
+==================  ==========  ==========
+Figure              fb8101a     b9a07d5
+==================  ==========  ==========
+setup WNS, SS       +18.6 ps    +12.9 ps
+setup TNS, SS       0           0
+hold WNS, FF        +4.6 ps     +6.1 ps
+==================  ==========  ==========
 
 8. Not done
 ===========
@@ -310,6 +340,6 @@ The following was not run or not checked:
   neither, and ir/NET.current.csv of each run was not read.
 * The SRAM power is the specification's estimate, so every figure here is
   an estimate where SRAM current matters.
-* The top's clock-tree rebuild has no sign-off run yet. Its rows in
-  sections 4 and 7 stay open until one is made and ``make ir-report`` is
-  run on it.
+* The top's run of b9a07d5 is SIGNOFF OPEN on port-register skew, so
+  its IR figures come from a run that did not sign the top off; its IR
+  check passed.

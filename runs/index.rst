@@ -53,6 +53,10 @@ rs_engine   6a6a60d    eco       +19.7   0            -3.0       0           0  
 rs_engine   fb8101a    signoff   +18.6   0            +4.6       --          0       9,332      2026-12-26-top-tree-grid.rst
 rs_engine   9663f25    cts       +22.0   0            +10.5      --          --      9,279      2026-12-26-top-clock-distribution.rst
 rs_engine   9663f25    route     +4.3    0            -13.7      0           0       --         2026-12-26-top-clock-distribution.rst
+rs_engine   9663f25    eco       -42.7   -1,152.3     -7.1       --          0       --         2026-12-26-top-eco-signoff.rst
+rs_engine   b9a07d5    final     +12.9   0            +6.1       --          --      9,375      2026-12-26-top-eco-signoff.rst
+rs_engine   b9a07d5    signoff   +12.9   0            +6.1       --          0       9,375      2026-12-26-top-eco-signoff.rst
+rs_slice    1126c78    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-26-top-eco-signoff.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -13,7 +13,7 @@ multiply-accumulate over four 64x256 accumulator banks.
 
 <img src="doc/figures/rs_engine_7_final.png" width="360" alt="rs_engine, final layout">
 
-*rs_engine, final layout of commit fb8101a: the four slices as abstracts
+*rs_engine, final layout of commit b9a07d5: the four slices as abstracts
 in the corners, the eight matrix banks in the spine, stream pins on the
 south edge. Drawn by `make figures`; the slice's own layout is
 doc/figures/rs_slice_7_final.png.*
@@ -31,7 +31,18 @@ Closed:
 
 - rs_slice is **signed off**: `signoff run signoff/rs_slice.toml` gave
   `SIGNOFF PASS rs_slice` on the layout of commit 1a184e3 (sign-off
-  configuration of 7c2c4de), recorded in runs/signoff.csv.
+  configuration of 7c2c4de), recorded in runs/signoff.csv. A clean
+  build from an empty folder at 1126c78 gave the same layout (database,
+  netlist and DEF equal) and `SIGNOFF PASS rs_slice` again.
+- The top's clock distribution was redesigned from the floorplan (root
+  by the port, trunk to a tap between the slices, an H to the slice pins;
+  runs/2026-12-26-top-clock-distribution.rst) and the top rebuilt on it
+  to a final layout (b9a07d5; runs/2026-12-26-top-eco-signoff.rst). Its
+  sign-off run passes 28 checks, among them setup (+12.9 ps at SS), hold
+  (+6.1 ps at FF), IR drop and the clock-pin slew at TT (50.1 ps, was
+  64.0 ps). Flat timing of the top with the four slices passes (+5.6 ps
+  setup, +6.1 ps hold), with every slice's register mean 12.6 to 20.2 ps
+  after the top's (was up to 106 ps off).
 - The bench counts every SRAM's enable cycles in the power window and
   fails below the specification's share; all 24 SRAMs meet it on RTL and
   netlists (runs/2026-12-26-virus-window-mutants.rst). The sequencer's
@@ -39,7 +50,8 @@ Closed:
 - MBIST over APB on the whole engine as delivered (the top's final
   netlist with the four slices' final netlists) passes clean and reports
   each injected stuck-at and coupling fault in its own bank
-  (`make mbist-engine`, runs/2026-12-26-mbist-engine.rst).
+  (`make mbist-engine`, runs/2026-12-26-mbist-engine.rst; 6 of 6 cases on
+  b9a07d5's top).
 - Hand-off views of both levels are built and read back
   (`make <level>-views`, `make views-check`; doc/integration.rst).
 - The drain as built (D1) had its own review; its five findings are in
@@ -48,26 +60,23 @@ Closed:
 
 Open:
 
-- rs_engine's last sign-off, on the layout of fb8101a, gave `SIGNOFF
-  OPEN`: 28 checks pass, and open are the clock-pin slew (64.0 ps at TT at
-  4 registers of the read-ahead buffer, 60 ps allowed) and the record row.
-  The project's own final report fails its 60 ps bar at 45 clock tree
-  pins, and flat timing fails its +5 ps margins and the slices' 25 ps
-  arrival bar (the bottom slices 97 and 106 ps late).
-- The top's clock distribution has been redesigned from the floorplan
-  (root by the port, trunk to a tap between the slices, an H to the slice
-  pins, slow clock nets split; runs/2026-12-26-top-clock-distribution.rst).
-  On the tree stage of commit 9663f25 the slices' registers stand 6 to
-  7 ps from the top's register mean at SS and 9 to 10 ps at FF, 3 tree
-  pins are over 60 ps at TT (was 37), and the stage needs 5,919 hold
-  buffers (was 6,222). The top is being rebuilt from that stage; its
-  route, ECO, final stage and sign-off on it are not done yet, so every
-  rs_engine figure below is still that of fb8101a.
-- The slice's stages from the tree on were run again with the current
-  scripts and gave the signed-off layout of 1a184e3 exactly (DEF, netlist
-  and views equal; runs/2026-12-26-top-clock-distribution.rst, section 8).
-  A `make signoff` from a clean checkout with an empty build folder has
-  not been run.
+- rs_engine gives `SIGNOFF OPEN` on the layout of b9a07d5: the one miss
+  is port-register skew at SS, where three registers of the egress read
+  slot are clocked 57.7 ps before the mean against 46.85 ps. The ECO fed
+  them from a new leaf buffer whose predicted arrival sat at the edge of
+  its aim, and routing moved them earlier. The record row waits for a
+  passing run.
+- The project's own final report fails its 60 ps tree-pin bar at 5 of
+  14,346 pins at TT (worst 90.0 ps at the input of one of the ECO's split
+  buffers; was 45 pins, 95.2 ps).
+- The IR hot spot of the top did not move with the rebuild: 1.219% (VDD)
+  and 1.403% (VSS) at 1.0 x, against 1.211% and 1.404% before, both
+  inside the limits (doc/power_integrity.rst, section 7).
+- A `make signoff` from a clean checkout with an empty build folder is
+  not complete: the run at 1126c78 signed off the slice and repeated the
+  top's placement and tree, and its route was stopped for memory
+  (runs/2026-12-26-top-eco-signoff.rst, section 6). Release 1.0 has not
+  been made.
 - Every miss stands in `signoff/pending` with its figure.
 
 The static IR drop of the last sign-off runs is recorded in
@@ -77,32 +86,32 @@ there (`make ir-report`).
 
 The targets and the measured results are given below. Figures name the
 run that made them and the commit of the sources; the rs_engine figures
-are those of the layout of fb8101a, the rs_slice figures those of
-1a184e3.
+are those of the layout of b9a07d5 (scripts of b9a07d5, tree and route
+of 9663f25's scripts), the rs_slice figures those of 1a184e3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top +18.6 ps | `signoff run` rs_slice at 1a184e3; `signoff run` rs_engine on the layout of fb8101a |
-| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +27.0 ps (SS), +4.6 ps (FF); flat timing with the four slices: +0.5 ps setup at SS, +2.6 ps hold at FF, below its +5 ps bar | same runs; `make flat` on the layout of fb8101a |
-| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top 0.8% of cells (0.6% of cell area) | `make report-<level>` (scripts/final_report.tcl); slice 1a184e3, top fb8101a |
-| Stream input and output delay | 330 ps | in the SDC; sign-off's sdc, constrained and port-register skew checks pass on the routed top (worst port register 40.5 ps from the mean, limit 46.9 ps) | `signoff run` rs_engine on the layout of fb8101a |
-| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top 1.21% on VDD, 1.40% on VSS (9.8 mV); both with each SRAM at the specification's estimate | `signoff run`, ir; rs_slice at 1a184e3 (configuration of 7c2c4de), rs_engine on the layout of fb8101a |
-| Power in the virus window (TT) | recorded | slice 25.46 mW; top 133.8 mW, each slice counted with its own run; each SRAM at the specification's 1.8 or 0.7 mW (review R9) | `signoff run`, power; same runs |
+| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top +12.9 ps | `signoff run` rs_slice at 1a184e3 (again at 1126c78 from a clean build); `signoff run` rs_engine on the layout of b9a07d5 |
+| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +25.0 ps (SS), +6.1 ps (FF); flat timing with the four slices: +5.6 ps setup at SS, +6.1 ps hold at FF, above its +5 ps bar | same runs; `make flat` on the layout of b9a07d5 |
+| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top 1.1% of cells (0.8% of cell area) | `make report-<level>` (scripts/final_report.tcl); slice 1a184e3, top b9a07d5 |
+| Stream input and output delay | 330 ps | in the SDC; sign-off's sdc and constrained checks pass; port-register skew misses at SS, 3 of 1,618 port registers 57.7 ps from the mean (limit 46.85 ps), passes at TT (42.5 ps) and FF (33.3 ps) | `signoff run` rs_engine on the layout of b9a07d5 |
+| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top 1.22% on VDD, 1.40% on VSS (9.8 mV); at 1.25 x the worst sum is 2.29% (VSS); each SRAM at the specification's estimate | `signoff run`, ir; rs_slice at 1a184e3 (configuration of 7c2c4de), rs_engine on the layout of b9a07d5; doc/power_integrity.rst |
+| Power in the virus window (TT) | recorded | slice 25.46 mW; top 134.3 mW, each slice counted with its own run; each SRAM at the specification's 1.8 or 0.7 mW (review R9) | `signoff run`, power; same runs |
 | tile_cycles | at most 64 | 64 | `signoff run`, bench, test=workload; ac6f53f |
 | solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,272 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; ac6f53f |
 | words_per_cycle | recorded | 0.9924 on the sustained stripe; 0.705 on back-to-back 10+4 encodes (908 cycles a pass) | test=workload, test=encode; sign-off bench of fb8101a |
 | Slice cells | about 24,000 | 23,553 at synthesis (ROWS = 4), 26,807 in the final layout | `signoff run` and `make report-rs_slice`; 1a184e3 |
-| Top own cells | about 17,000 | 46,732 at synthesis; 56,132 in the final layout | `signoff run` and `make report-rs_engine`; fb8101a |
-| Top utilization | recorded | 62.5% of the rows in the final layout (353.21 x 235.44 um) | `make report-rs_engine`; fb8101a |
+| Top own cells | about 17,000 | 46,732 at synthesis; 56,628 in the final layout | `signoff run` and `make report-rs_engine`; b9a07d5 |
+| Top utilization | recorded | 62.8% of the rows in the final layout (353.21 x 235.44 um) | `make report-rs_engine`; b9a07d5 |
 | Slice utilization | 48% | 50.7% of the rows in the final layout (132.3 x 111.24 um) | `make report-rs_slice`; 1a184e3 |
 | Top outline | about 3:2, channels at most 12 um | 353.21 x 235.44 um (1.500:1), channels 10.74 um | floorplan check; 6443100 and later |
-| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the final top | `make report-rs_engine` (floorplan check); fb8101a |
+| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the final top | `make report-rs_engine` (floorplan check); b9a07d5 |
 | Clock-pin slew, slice tree | 60 ps at TT | 49.5 ps | `make report-rs_slice`; 1a184e3 |
-| Clock-pin slew, top | 60 ps at TT at the registers (sign-off) | 64.0 ps at 4 registers of the read-ahead buffer; at every tree pin up to 95.2 ps (the root buffer's input from the port), 45 of 14,320 pins over 60 ps; the tree stage of 9663f25 leaves 3 pins over, 63.5 ps at most | `signoff run` clocks and `make report-rs_engine`; fb8101a; tree stage of 9663f25 |
-| Slices' clock against the top's registers | within 25 ps (own bar) | bottom slices +97.3 and +106.2 ps, top slices -29.0 and -20.9 ps at SS (flat timing, fb8101a); +6 to +7 ps on the tree stage of 9663f25 | `make flat`; tree stage report |
-| Scan | full scan, chains per domain | 2 slice chains of 1,243 and 10 top chains (2,468 to 2,469, and 723 on apb_pclk), each shifted through in simulation on the final netlists | `make scan-<level>` (scripts/scan_shift.sh); slice 1a184e3, top fb8101a |
-| Testbench | every run passes | 12 of 12 runs pass at both levels, on RTL and on each level's synthesized and final netlists (gatesim, three random starts and all ones; at the top the slices run as RTL) | `signoff run` rs_slice at 1a184e3, rs_engine on the layout of fb8101a |
-| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, on the slice's final netlist, on the top's final netlist with the slices as RTL (gatesim), and on the whole engine's final netlists with faults placed in chosen banks (6 of 6 cases) | test=mbist*; `signoff run` rs_slice at 1a184e3, rs_engine on the layout of fb8101a; `make mbist-engine` on the netlists of fb8101a and 1a184e3 |
+| Clock-pin slew, top | 60 ps at TT at the registers (sign-off) | 50.1 ps at the registers (was 64.0 ps on fb8101a); at every tree pin up to 90.0 ps (the input of an ECO split buffer), 5 of 14,346 pins over 60 ps (own bar; 45 on fb8101a) | `signoff run` clocks and `make report-rs_engine`; b9a07d5 |
+| Slices' clock against the top's registers | within 25 ps (own bar) | +15.5 to +20.2 ps at SS, +12.6 to +17.5 ps at FF (was -29.0 to +106.2 ps at SS on fb8101a) | `make flat`; b9a07d5 |
+| Scan | full scan, chains per domain | 2 slice chains of 1,243 and 10 top chains (2,468 to 2,469, and 723 on apb_pclk), each shifted through in simulation on the final netlists | `make scan-<level>` (scripts/scan_shift.sh); slice 1a184e3, top b9a07d5 |
+| Testbench | every run passes | 12 of 12 runs pass at both levels, on RTL and on each level's synthesized and final netlists (gatesim, three random starts and all ones; at the top the slices run as RTL) | `signoff run` rs_slice at 1a184e3, rs_engine on the layout of b9a07d5 |
+| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, on the slice's final netlist, on the top's final netlist with the slices as RTL (gatesim), and on the whole engine's final netlists with faults placed in chosen banks (6 of 6 cases) | test=mbist*; `signoff run` rs_slice at 1a184e3, rs_engine on the layout of b9a07d5; `make mbist-engine` on the netlists of b9a07d5 and 1a184e3 |
 | SRAM accesses in the power window | every cycle (accumulator banks), 256 of every 262 cycles (matrix banks) | 1,601 of 1,601 cycles; 1,588 to 1,590 of 1,601 (1,564 needed) | test=workload on RTL and netlists; ff188db |
 | Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 18 of 20, the survivors argued equivalent or unreachable | `signoff run --only design,bench,mutants` at ff188db's bench |
 | Coverage | 90% of lines and branches | rs_slice 100% and 100%; rs_engine 99.29% and 98.92% | same runs |
@@ -122,13 +131,20 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   met. Whether the short-pass figure meets the customer's one word per
   cycle is an open question for the customer, and the planned overlap of
   the drain is a candidate for a later release.
-- The top's last signed-off figures are those of fb8101a, whose clock
-  misses are listed under Status. The rebuilt tree has not yet been routed
-  to a final layout and signed off.
+- The top is not signed off: port-register skew at SS is open (Status).
+  The ECO judges a new port-register feed from placement parasitics and
+  does not measure it again after routing, so a feed chosen at the edge
+  of its aim can miss.
+- Routing every signal net again in the top's ECO cost 86 ps of setup
+  against the repair's estimate; the final stage's threshold-voltage
+  swaps (246 cells) recovered it without touching a wire. The top's ECO
+  ran at 7 threads, the rest of the flow at the fixed 8.
 - The tree builder's gate trees and register tree keep the builder's own
-  balance, so the top's registers still spread over 107 ps at SS on the
-  tree stage (105 ps before), and the read-ahead buffer's gated leaves
-  rely on the splits for their slew.
+  balance, so the top's registers spread over 125.8 ps at SS in the
+  final layout (113.5 ps on fb8101a), and the read-ahead buffer's gated
+  leaves rely on the splits for their slew.
+- The IR hot spot at the solver's bank-5 multiplier clock buffers is
+  unchanged by the rebuild (doc/power_integrity.rst, section 7).
 - The bench's `words_per_cycle` counts the first stripe's 128 matrix
   words, which come before the cycles it divides by (0.9924 where 0.9918
   would be consistent).
