@@ -188,6 +188,10 @@ The test command is `.ci/run` (also `make ci`). It runs `signoff run
 through placement with the floorplan check, and `signoff run --early` on
 the placed slice and on the synthesized top.
 
+The flow stages run at a fixed 8 threads (`FLOW_THREADS` in the
+Makefile), since placement gives another layout at another thread count;
+`THREADS` sets only the sign-off runs and the own checks.
+
 Other targets:
 
 | Target | What it does |
