@@ -82,12 +82,98 @@ proc excess_score {offsets means limit} {
   return $total
 }
 
+# Largest distance from the mean, in ps, of the named registers, and the
+# earliest offset among them.
+proc group_offsets {offsets means members} {
+  set worst 0.0
+  set latest -1e9
+  foreach register $members {
+    dict for {corner time} [dict get $offsets $register] {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      set worst  [expr {max($worst, abs($offset))}]
+      set latest [expr {max($latest, $offset)}]
+    }
+  }
+  return [list $worst $latest]
+}
+
+# Buffers in a chain behind a tap net, the registers' clock pins on the
+# last; returns each buffer with its output net. The first is named name,
+# the second name_second.
+proc feed_chain {name chain tap x y pins} {
+  set made {}
+  foreach master $chain suffix [lrange {"" _second} 0 [llength $chain]-1] {
+    lassign [feed_group $name$suffix $master $tap $x $y $pins] buffer net
+    lappend made $buffer $net
+    set tap $net
+  }
+  return $made
+}
+
+proc remove_chain {made leaf pins} {
+  dict for {register pin} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  foreach {buffer net} $made {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Chains of one or two buffers that delay an early group.
+proc delay_chains {} {
+  set masters {
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  }
+  set chains {}
+  foreach master $masters {
+    lappend chains [list $master]
+  }
+  foreach master $masters {
+    lappend chains [list BUFx4_ASAP7_75t_R $master]
+  }
+  return $chains
+}
+
+# Arrivals predicted from a trial: as measured now, moved by the change
+# that the trial makes on placement parasitics.
+proc predicted_arrivals {now base trial} {
+  set predicted {}
+  dict for {register corners} $trial {
+    dict for {corner time} $corners {
+      set change [expr {$time - [dict get $base $register $corner]}]
+      dict set predicted $register $corner [expr {[dict get $now $register $corner] + $change}]
+    }
+  }
+  return $predicted
+}
+
+# A trial's score: ten times the excess beyond limit over every port
+# register, plus the group's largest distance from the mean, so that of
+# the trials that meet the limit the most central one wins.
+proc trial_score {predicted means limit members} {
+  set excess [excess_score $predicted $means $limit]
+  return [expr {10.0 * $excess + [lindex [group_offsets $predicted $means $members] 0]}]
+}
+
 # measured: what ::clock_arrival::measure gave for the clock, on the
 # parasitics that judge the result. The session itself is on placement
 # parasitics, which are estimated again for each trial. A trial is judged
 # on every port register, since a feed adds load to its ancestor net and
 # delays the other registers below it.
-proc balance_port_registers {clock measured limit master depth} {
+#
+# A group is first fed from the ancestor of its leaf that brings it
+# nearest the mean. A feed from an ancestor has a long wire, whose
+# placement estimate has come out up to 22 ps late after routing. A
+# group that is then still more than settle ps early gets a chain of one
+# or two buffers behind its feed at its centre, whose short wires
+# estimate well.
+proc balance_port_registers {clock measured limit master depth {settle 15.0}} {
   set block [ord::get_db_block]
   lassign $measured name arrivals means
   set registers [port_registers]
@@ -128,69 +214,91 @@ proc balance_port_registers {clock measured limit master depth} {
       set centre_x [expr {$centre_x + $x / [llength $members]}]
       set centre_y [expr {$centre_y + $y / [llength $members]}]
     }
-    set current [excess_score $now $means $limit]
+    set current [trial_score $now $means $limit $members]
 
     # One trial feed per ancestor, at the group's centre and halfway from
     # the ancestor's driver; the chosen one is built again at the end.
     set best ""
     set best_score $current
+    set best_predicted $now
     foreach tap [clock_ancestors $leaf $depth] {
       lassign [[$tap getFirstOutput] getAvgXY] valid driver_x driver_y
       foreach {x y} [list $centre_x $centre_y [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}]] {
         lassign [feed_group port_clock_trial $master $tap $x $y $group_pins] buffer net
         estimate_parasitics -placement
-        set trial [register_arrivals $clock $pins]
-
-        # Predicted arrival: as measured now, moved by the trial's change.
-        set predicted {}
-        dict for {register corners} $trial {
-          dict for {corner time} $corners {
-            set change [expr {$time - [dict get $base $register $corner]}]
-            dict set predicted $register $corner [expr {[dict get $now $register $corner] + $change}]
-          }
-        }
-        set trial_score [excess_score $predicted $means $limit]
-        utl::info FLW 333 [format "%s: %d port registers, %.1f ps beyond %.0f ps; fed from %s at (%.1f, %.1f), %.1f ps (worst %.1f)." \
-          $leaf_name [llength $members] $current $limit [$tap getName] [microns $x] [microns $y] $trial_score \
-          [offset_score $predicted $means]]
+        set predicted [predicted_arrivals $now $base [register_arrivals $clock $pins]]
+        set trial_score [trial_score $predicted $means $limit $members]
+        utl::info FLW 333 [format "%s: %d port registers, score %.1f; fed from %s at (%.1f, %.1f), %.1f (worst %.1f ps)." \
+          $leaf_name [llength $members] $current [$tap getName] [microns $x] [microns $y] $trial_score \
+          [lindex [group_offsets $predicted $means $members] 0]]
         if {$trial_score < $best_score} {
           set best [list $tap $x $y]
           set best_score $trial_score
+          set best_predicted $predicted
         }
-
-        dict for {register pin} $group_pins {
-          set iterm [sta::sta_to_db_pin $pin]
-          $iterm disconnect
-          $iterm connect $leaf
-        }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm Y] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        remove_chain [list $buffer $net] $leaf $group_pins
       }
     }
 
+    set feed $leaf
     if {$best ne ""} {
       lassign $best tap x y
       set name "port_clkbuf_[incr changed]"
-      feed_group $name $master $tap $x $y $group_pins
+      set feed [lindex [feed_group $name $master $tap $x $y $group_pins] 1]
       lappend ::port_balance_nets [$tap getName] $leaf_name "${name}_net"
-      utl::info FLW 334 [format "%s: %d port registers now fed by %s from %s; %.1f ps beyond %.0f ps expected." \
-        $leaf_name [llength $members] $name [$tap getName] $best_score $limit]
+      utl::info FLW 334 [format "%s: %d port registers now fed by %s from %s; score %.1f expected." \
+        $leaf_name [llength $members] $name [$tap getName] $best_score]
+    }
 
-      # The new state is the base of the next group's trials.
+    # Delay behind the feed for a group that is still early.
+    estimate_parasitics -placement
+    set state [register_arrivals $clock $pins]
+    lassign [group_offsets $best_predicted $means $members] worst latest
+    if {$latest < -$settle} {
+      set chain_best ""
+      set chain_worst $worst
+      foreach chain [delay_chains] {
+        if {[llength $chain] == 2 && $chain_worst <= $settle} {
+          break
+        }
+        set made [feed_chain port_delay_trial $chain $feed $centre_x $centre_y $group_pins]
+        estimate_parasitics -placement
+        set predicted [predicted_arrivals $best_predicted $state [register_arrivals $clock $pins]]
+        set trial_score [trial_score $predicted $means $limit $members]
+        utl::info FLW 336 [format "%s: delayed by %s, %.1f (worst %.1f ps)." $leaf_name [join $chain " + "] \
+          $trial_score [lindex [group_offsets $predicted $means $members] 0]]
+        if {$trial_score < $best_score} {
+          set chain_best $chain
+          set best_score $trial_score
+          set chain_worst [lindex [group_offsets $predicted $means $members] 0]
+        }
+        remove_chain $made $feed $group_pins
+      }
+      if {$chain_best ne ""} {
+        set name "port_delay_[incr changed]"
+        foreach {buffer net} [feed_chain $name $chain_best $feed $centre_x $centre_y $group_pins] {
+          lappend ::port_balance_nets [$net getName]
+        }
+        lappend ::port_balance_nets [$feed getName]
+        utl::info FLW 337 [format "%s: %d port registers delayed by %s (%s); score %.1f expected." \
+          $leaf_name [llength $members] $name [join $chain_best " + "] $best_score]
+      }
       estimate_parasitics -placement
       set state [register_arrivals $clock $pins]
-      dict for {register corners} $state {
-        dict for {corner time} $corners {
-          dict set now $register $corner \
-            [expr {[dict get $now $register $corner] + $time - [dict get $base $register $corner]}]
-        }
-      }
-      set base $state
     }
+
+    # The new state is the base of the next group's trials.
+    dict for {register corners} $state {
+      dict for {corner time} $corners {
+        dict set now $register $corner \
+          [expr {[dict get $now $register $corner] + $time - [dict get $base $register $corner]}]
+      }
+    }
+    set base $state
   }
   estimate_parasitics -placement
+  utl::info FLW 338 [format "Port registers predicted at most %.1f ps from the mean, %.1f ps beyond %.0f ps in all." \
+    [offset_score $now $means] [excess_score $now $means $limit] $limit]
   return $changed
 }
 

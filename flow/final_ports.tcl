@@ -1,0 +1,277 @@
+# ==========================================================================
+# final_ports.tcl -- early port registers delayed on their leaf
+# ==========================================================================
+
+source flow/common.tcl
+source flow/cts_reports.tcl
+source flow/cts_port_balance.tcl
+load_design $build/7_eco.odb
+
+set reports $build/reports
+set block   [ord::get_db_block]
+
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/7_eco_after.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+# The ECO chooses the port registers' feeds on placement parasitics and
+# then routes, so a group can land outside sign-off's 5% of the period
+# (46.85 ps). Here the arrivals are extracted from the routed layout. A
+# group of port registers on one leaf that arrives more than act ps before
+# the mean gets one or two buffers of its own behind the leaf, at its
+# centre. The chain is the one whose predicted arrival lies nearest the
+# mean, and only the leaf and the new nets are routed again. A late group
+# is reported and kept.
+set act        40.0
+set aim        35.0
+set settle     25.0
+set hold_floor 8.0
+
+# Offsets from the mean, in ps, of every port register, with its clock pin.
+proc port_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name arrivals means
+  set registers [port_registers]
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    set register [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {![dict exists $registers $register]} {
+      continue
+    }
+    set ::port_pins($register) $pin
+    dict for {corner time} $corners {
+      dict set offsets $register $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+proc largest_offset {corners} {
+  set worst 0.0
+  dict for {corner offset} $corners {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+# Worst slack, in ps, of the paths that end at or start from a register.
+proc register_slack {pin delay} {
+  set worst 1e9
+  set cell [$pin instance]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach path [find_timing_paths -path_delay $delay -to $input] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay $delay -through $output] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# Early groups
+set offsets [port_offsets core_clk]
+set groups {}
+dict for {register corners} $offsets {
+  set early 1
+  dict for {corner offset} $corners {
+    if {$offset > 0} {
+      set early 0
+    }
+  }
+  if {[largest_offset $corners] > $act} {
+    set net [[sta::sta_to_db_pin $::port_pins($register)] getNet]
+    dict lappend groups [$net getName] $register
+    dict set direction [$net getName] $early
+    dict set slacks $register [list [register_slack $::port_pins($register) min] \
+                                    [register_slack $::port_pins($register) max]]
+  }
+}
+
+set handle [open $reports/7_final_ports.rpt w]
+puts $handle [format "%-36s %4s %-40s %14s %14s" leaf regs buffers "ss before/after" "ff before/after"]
+if {[dict size $groups] == 0} {
+  close $handle
+  file copy -force $build/7_eco.odb $build/7_ports.odb
+  file copy -force $build/7_eco_after.spef $build/7_ports.spef
+  utl::info FLW 801 "No port register group beyond $act ps: the ECO's database is kept."
+  exit
+}
+
+# Trials and buffers
+# The layer adjustments are those of the route stage, as in the ECO.
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+if {$level eq "rs_engine"} {
+  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+set touched {}
+set added 0
+dict for {leaf_name members} $groups {
+  if {![dict get $direction $leaf_name]} {
+    puts $handle [format "%-36s %4d kept: late" $leaf_name [llength $members]]
+    continue
+  }
+  set leaf [$block findNet $leaf_name]
+  set pins {}
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach register $members {
+    set pin $::port_pins($register)
+    dict set pins $register $pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+    set centre_x [expr {$centre_x + $x / [llength $members]}]
+    set centre_y [expr {$centre_y + $y / [llength $members]}]
+  }
+
+  # The change that each chain of one or two buffers makes on placement
+  # parasitics, added to the extracted offsets. Chains of two are tried
+  # where no single buffer comes within settle ps of the mean.
+  estimate_parasitics -placement
+  set base [register_arrivals core_clk $pins]
+  set best ""
+  set best_score 1e9
+  foreach chain [delay_chains] {
+    if {[llength $chain] == 2 && $best_score <= $settle} {
+      break
+    }
+    set made [feed_chain port_final_trial $chain $leaf $centre_x $centre_y $pins]
+    estimate_parasitics -placement
+    set trial [register_arrivals core_clk $pins]
+    set predicted {}
+    set score 0.0
+    dict for {register corners} $trial {
+      dict for {corner time} $corners {
+        set offset [expr {[dict get $offsets $register $corner] + ($time - [dict get $base $register $corner]) * 1e12}]
+        dict set predicted $register $corner $offset
+        set score [expr {max($score, abs($offset))}]
+      }
+    }
+    utl::info FLW 803 [format "%s: %s predicts %.1f ps from the mean." $leaf_name [join $chain " + "] $score]
+    if {$score < $best_score} {
+      set best [list $chain $predicted]
+      set best_score $score
+    }
+    remove_chain $made $leaf $pins
+  }
+  lassign $best chain predicted
+  if {$best_score > $aim} {
+    puts $handle [format "%-36s %4d kept: %s, the best chain, predicts %.1f ps" $leaf_name [llength $members] [join $chain " + "] $best_score]
+    continue
+  }
+
+  # The registers' clock moves later by the predicted change, which the
+  # paths through them, timed on the extracted parasitics, must take with
+  # hold_floor ps to spare.
+  set safe 1
+  dict for {register pin} $pins {
+    set shift 0.0
+    dict for {corner offset} [dict get $predicted $register] {
+      set shift [expr {max($shift, $offset - [dict get $offsets $register $corner])}]
+    }
+    lassign [dict get $slacks $register] hold setup
+    if {$hold - $shift < $hold_floor || $setup - $shift < $hold_floor} {
+      puts $handle [format "%-36s %4d kept: %s has %.1f ps hold and %.1f ps setup for a %.1f ps shift" \
+        $leaf_name [llength $members] $register $hold $setup $shift]
+      set safe 0
+      break
+    }
+  }
+  if {!$safe} {
+    continue
+  }
+
+  dict set touched $leaf_name $leaf
+  foreach {buffer net} [feed_chain port_final_[incr added] $chain $leaf $centre_x $centre_y $pins] {
+    dict set touched [$net getName] $net
+  }
+  set register [lindex $members 0]
+  puts $handle [format "%-36s %4d %-40s %6.1f %6.1f   %6.1f %6.1f" $leaf_name [llength $members] [join $chain " + "] \
+    [dict get $offsets $register ss] [dict get $predicted $register ss] \
+    [dict get $offsets $register ff] [dict get $predicted $register ff]]
+}
+close $handle
+
+if {$added == 0} {
+  file copy -force $build/7_eco.odb $build/7_ports.odb
+  file copy -force $build/7_eco_after.spef $build/7_ports.spef
+  utl::info FLW 801 "No port register group could be moved nearer the mean: the ECO's database is kept."
+  exit
+}
+
+# Only the new buffers move in legalization.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing of the leaves and the new nets
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/7_final_ports_congestion.rpt
+global_connect
+
+# A failed or unclean route keeps the ECO's database, whose port skew then
+# stands in the sign-off run.
+proc keep_eco_database {reason} {
+  global build reports
+  set handle [open $reports/7_final_ports.rpt a]
+  puts $handle "\nRouting failed, the ECO's database is kept: $reason"
+  close $handle
+  file copy -force $build/7_eco.odb $build/7_ports.odb
+  file copy -force $build/7_eco_after.spef $build/7_ports.spef
+  utl::warn FLW 802 "Port register buffers not routed ($reason): the ECO's database is kept."
+  exit
+}
+set drc_report $reports/7_final_ports_drc.rpt
+file delete $drc_report
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+  keep_eco_database $message
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+}
+if {$violations > 0} {
+  keep_eco_database "$violations violations in $drc_report"
+}
+write_db $build/7_ports.odb
+
+# Extracted arrivals after the buffers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/7_ports.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/7_ports.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+port_register_report $reports/7_final_ports_after.rpt core_clk [expr {0.05 * 937}]
+timing_summary $reports/7_final_ports_timing.rpt "Routed, extracted, after the port registers' buffers"
+puts [read [open $reports/7_final_ports.rpt]]
+puts [read [open $reports/7_final_ports_after.rpt]]
