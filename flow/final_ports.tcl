@@ -74,8 +74,9 @@ proc register_slack {pin delay} {
 }
 
 # Early groups
-set offsets [port_offsets core_clk]
-set groups {}
+set offsets   [port_offsets core_clk]
+set groups    {}
+set direction {}
 dict for {register corners} $offsets {
   set early 1
   dict for {corner offset} $corners {
@@ -86,7 +87,9 @@ dict for {register corners} $offsets {
   if {[largest_offset $corners] > $act} {
     set net [[sta::sta_to_db_pin $::port_pins($register)] getNet]
     dict lappend groups [$net getName] $register
-    dict set direction [$net getName] $early
+    if {![dict exists $direction [$net getName]] || !$early} {
+      dict set direction [$net getName] $early
+    }
     dict set slacks $register [list [register_slack $::port_pins($register) min] \
                                     [register_slack $::port_pins($register) max]]
   }
@@ -247,10 +250,34 @@ proc keep_eco_database {reason} {
   utl::warn FLW 802 "Port register buffers not routed ($reason): the ECO's database is kept."
   exit
 }
+
+# The incremental route can stop on a pin of a net that it did not touch,
+# finding it without access (DRT-1231). That net's wires are then taken
+# off too and the route runs again, up to three times.
 set drc_report $reports/7_final_ports_drc.rpt
-file delete $drc_report
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
-  keep_eco_database $message
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  sta::redirect_string_begin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set text [sta::redirect_string_end]
+  puts $text
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    keep_eco_database $message
+  }
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
+      || [$iterm getNet] eq "NULL"} {
+    keep_eco_database "$message at $pin_name, whose net was not found"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 804 "Route attempt $attempt stopped at $pin_name: [$net getName] is routed again."
 }
 set violations 0
 if {[file exists $drc_report]} {
