@@ -57,6 +57,8 @@ rs_engine   9663f25    eco       -42.7   -1,152.3     -7.1       --          0  
 rs_engine   b9a07d5    final     +12.9   0            +6.1       --          --      9,375      2026-12-26-top-eco-signoff.rst
 rs_engine   b9a07d5    signoff   +12.9   0            +6.1       --          0       9,375      2026-12-26-top-eco-signoff.rst
 rs_slice    1126c78    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-26-top-eco-signoff.rst
+rs_slice    5abb0bd    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-27-top-port-balance.rst
+rs_engine   5abb0bd    eco       -18.0   -131.3       -42.1      --          0       --         2026-12-27-top-port-balance.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -66,6 +66,17 @@ Open:
   them from a new leaf buffer whose predicted arrival sat at the edge of
   its aim, and routing moved them earlier. The record row waits for a
   passing run.
+- The port-register balance now aims at the mean and delays early groups
+  by short buffer chains (5abb0bd), and the final stage measures the
+  routed arrivals and buffers any group still 40 ps early (final_ports
+  step, 5abb0bd and 08327ae). In the build from an empty folder the ECO
+  at 5abb0bd left every port register within 33.7 ps of the mean at SS
+  and 29.2 ps at FF after routing (was 57.7 ps), but also left hold at
+  FF at -42.1 ps on 334 ingress stage-2 and stage-3 endpoints, with setup
+  at -18.0 ps at SS. The final stage's swaps brought setup to +11.5 ps
+  and hold to -32.6 ps at FF, so that layout does not close hold
+  (runs/2026-12-27-top-port-balance.rst); the next step is the ingress
+  stage-3 tree's arrival after the ECO's routing.
 - The project's own final report fails its 60 ps tree-pin bar at 5 of
   14,346 pins at TT (worst 90.0 ps at the input of one of the ECO's split
   buffers; was 45 pins, 95.2 ps).
@@ -73,10 +84,11 @@ Open:
   and 1.403% (VSS) at 1.0 x, against 1.211% and 1.404% before, both
   inside the limits (doc/power_integrity.rst, section 7).
 - A `make signoff` from a clean checkout with an empty build folder is
-  not complete: the run at 1126c78 signed off the slice and repeated the
-  top's placement and tree, and its route was stopped for memory
-  (runs/2026-12-26-top-eco-signoff.rst, section 6). Release 1.0 has not
-  been made.
+  not complete. The build from an empty folder, taken on at 5abb0bd, has
+  signed off the slice again (`SIGNOFF PASS rs_slice`, the same layout
+  as 1a184e3, md5 equal), and built the top through its ECO (route equal
+  to the earlier build's); its final stage, views and sign-off remain.
+  Release 1.0 has not been made.
 - Every miss stands in `signoff/pending` with its figure.
 
 The static IR drop of the last sign-off runs is recorded in
@@ -131,10 +143,14 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   met. Whether the short-pass figure meets the customer's one word per
   cycle is an open question for the customer, and the planned overlap of
   the drain is a candidate for a later release.
-- The top is not signed off: port-register skew at SS is open (Status).
-  The ECO judges a new port-register feed from placement parasitics and
-  does not measure it again after routing, so a feed chosen at the edge
-  of its aim can miss.
+- The top is not signed off: port-register skew at SS is open on the
+  layout of b9a07d5 (Status). The new balance met the bar after routing
+  in one ECO only, and that ECO left hold at FF short on the ingress
+  pipeline, for a reason not yet found.
+- The final stage's port step routes incrementally on the whole top: it
+  took 26 GB and 33 minutes, and on b9a07d5's database it stopped at an
+  untouched pin without access (DRT-1231), so that database was kept.
+  The retry added for that case (08327ae) has not run.
 - Routing every signal net again in the top's ECO cost 86 ps of setup
   against the repair's estimate; the final stage's threshold-voltage
   swaps (246 cells) recovered it without touching a wire. The top's ECO
