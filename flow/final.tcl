@@ -5,10 +5,11 @@
 source flow/common.tcl
 source flow/cts_reports.tcl
 
-# The port registers' move and the Vt swaps read the SDC, with its port
-# budgets, in sessions of their own, so that this one reads it once, after
-# extraction.
+# The port registers' move, the hold and slew repair and the Vt swaps read
+# the SDC, with its port budgets, in sessions of their own, so that this one
+# reads it once, after extraction.
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_ports.tcl >@ stdout 2>@ stderr
+exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_repair.tcl >@ stdout 2>@ stderr
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_vt.tcl >@ stdout 2>@ stderr
 load_design $build/7_vt.odb
 

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/cts_reports.tcl
 source flow/cts_port_balance.tcl
+source flow/final_route.tcl
 load_design $build/7_eco.odb
 
 set reports $build/reports
@@ -99,27 +100,14 @@ set handle [open $reports/7_final_ports.rpt w]
 puts $handle [format "%-36s %4s %-40s %14s %14s" leaf regs buffers "ss before/after" "ff before/after"]
 if {[dict size $groups] == 0} {
   close $handle
-  file copy -force $build/7_eco.odb $build/7_ports.odb
-  file copy -force $build/7_eco_after.spef $build/7_ports.spef
+  final_keep $build/7_eco.odb $build/7_eco_after.spef 7_ports
   utl::info FLW 801 "No port register group beyond $act ps: the ECO's database is kept."
   exit
 }
 
 # Trials and buffers
-# The layer adjustments are those of the route stage, as in the ECO.
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-if {$level eq "rs_engine"} {
-  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-global_route -start_incremental
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
+final_route_begin
+set before [final_cell_places]
 
 set touched {}
 set added 0
@@ -209,95 +197,28 @@ dict for {leaf_name members} $groups {
 close $handle
 
 if {$added == 0} {
-  file copy -force $build/7_eco.odb $build/7_ports.odb
-  file copy -force $build/7_eco_after.spef $build/7_ports.spef
+  final_keep $build/7_eco.odb $build/7_eco_after.spef 7_ports
   utl::info FLW 801 "No port register group could be moved nearer the mean: the ECO's database is kept."
   exit
 }
 
-# Only the new buffers move in legalization.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Routing of the leaves and the new nets
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/7_final_ports_congestion.rpt
-global_connect
-
+# Only the new buffers move; the leaves and the new nets are routed again.
 # A failed or unclean route keeps the ECO's database, whose port skew then
 # stands in the sign-off run.
-proc keep_eco_database {reason} {
-  global build reports
+final_legalize $before
+set failure [final_route_nets $touched ports]
+if {$failure ne ""} {
   set handle [open $reports/7_final_ports.rpt a]
-  puts $handle "\nRouting failed, the ECO's database is kept: $reason"
+  puts $handle "\nRouting failed, the ECO's database is kept: $failure"
   close $handle
-  file copy -force $build/7_eco.odb $build/7_ports.odb
-  file copy -force $build/7_eco_after.spef $build/7_ports.spef
-  utl::warn FLW 802 "Port register buffers not routed ($reason): the ECO's database is kept."
+  final_keep $build/7_eco.odb $build/7_eco_after.spef 7_ports
+  utl::warn FLW 802 "Port register buffers not routed ($failure): the ECO's database is kept."
   exit
-}
-
-# The incremental route can stop on a pin of a net that it did not touch,
-# finding it without access (DRT-1231). That net's wires are then taken
-# off too and the route runs again, up to three times.
-set drc_report $reports/7_final_ports_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  sta::redirect_string_begin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-  set text [sta::redirect_string_end]
-  puts $text
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    keep_eco_database $message
-  }
-  set slash [string last / $pin_name]
-  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
-      || [$iterm getNet] eq "NULL"} {
-    keep_eco_database "$message at $pin_name, whose net was not found"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::info FLW 804 "Route attempt $attempt stopped at $pin_name: [$net getName] is routed again."
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
-}
-if {$violations > 0} {
-  keep_eco_database "$violations violations in $drc_report"
 }
 write_db $build/7_ports.odb
 
 # Extracted arrivals after the buffers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/7_ports.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/7_ports.spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
+final_extract $build/7_ports.spef
 port_register_report $reports/7_final_ports_after.rpt core_clk [expr {0.05 * 937}]
 timing_summary $reports/7_final_ports_timing.rpt "Routed, extracted, after the port registers' buffers"
 puts [read [open $reports/7_final_ports.rpt]]

@@ -4,13 +4,13 @@
 
 source flow/common.tcl
 source flow/cts_reports.tcl
-load_design $build/7_ports.odb
+load_design $build/7_repair.odb
 
 set reports $build/reports
 set block   [ord::get_db_block]
 
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/7_ports.spef
+  read_spef -corner $corner $build/7_repair.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,0 +1,97 @@
+# ==========================================================================
+# final_repair.tcl -- hold and slew repair on the extracted, routed layout
+# ==========================================================================
+
+source flow/common.tcl
+source flow/cts_reports.tcl
+source flow/final_route.tcl
+load_design $build/7_ports.odb
+
+set reports $build/reports
+set block   [ord::get_db_block]
+
+# The ECO repairs hold on extracted parasitics, with the nets that its
+# clock splits change estimated from placement, and then routes every
+# signal net again. On the top, the routed input wire of a split can be
+# far longer than its estimate: a gated register tree then arrives up to
+# 50 ps later than the repair saw, and the hold paths into it fall short.
+# Here the repair reads the extracted parasitics of the routed layout, adds
+# hold buffers and splits slow nets, and routes only the nets that it
+# changes, so that the clock's wires and arrivals stay as extracted.
+# hold_target is the final stage's aim (final_vt.tcl); the repair aims
+# hold_margin ps higher, for the routes of its own buffers.
+set hold_target [dict get {rs_slice 2.0 rs_engine 7.0} $level]
+set hold_margin 10.0
+
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $corner min] * 1e12)}]
+  }
+  return $worst
+}
+
+# Unchanged nets keep their extracted parasitics; nets that the repair
+# changes are estimated from placement, as in the ECO.
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/7_ports.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+timing_summary $reports/7_final_repair_before.rpt "Routed, extracted, before the final repair"
+set hold_before [worst_hold]
+set slew_before [slew_violators]
+set summary [open $reports/7_final_repair.rpt w]
+puts $summary [format "%-32s %10.1f" "worst hold before (ps)" $hold_before]
+puts $summary [format "%-32s %10d" "slew violators before" $slew_before]
+if {$hold_before >= $hold_target && $slew_before == 0} {
+  puts $summary "Nothing to repair: the database is passed on."
+  close $summary
+  final_keep $build/7_ports.odb $build/7_ports.spef 7_repair
+  utl::info FLW 811 "Hold at $hold_before ps and no slew violator: the database is passed on."
+  exit
+}
+
+# The incremental global route starts before the first edit; the extracted
+# parasitics are read again after it.
+final_route_begin
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/7_ports.spef
+}
+set before [final_cell_places]
+if {$slew_before > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+set touched [final_touched_nets $before]
+timing_summary $reports/7_final_repair_estimated.rpt "After the final repair, new nets estimated from placement"
+puts $summary [format "%-32s %10d" "cells added" $added]
+puts $summary [format "%-32s %10d" "nets routed again" [dict size $touched]]
+
+# A failed or unclean route passes the database on unrepaired.
+final_legalize $before
+set failure [final_route_nets $touched repair]
+if {$failure ne ""} {
+  puts $summary "Routing failed, the database is passed on unrepaired: $failure"
+  close $summary
+  final_keep $build/7_ports.odb $build/7_ports.spef 7_repair
+  utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on unrepaired."
+  exit
+}
+write_db $build/7_repair.odb
+
+final_extract $build/7_repair.spef
+timing_summary $reports/7_final_repair_after.rpt "Routed, extracted, after the final repair"
+puts $summary [format "%-32s %10.1f" "worst hold after (ps)" [worst_hold]]
+puts $summary [format "%-32s %10d" "slew violators after" [slew_violators]]
+close $summary
+puts [read [open $reports/7_final_repair.rpt]]
