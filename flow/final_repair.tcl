@@ -15,9 +15,10 @@ set block   [ord::get_db_block]
 # signal net again. On the top, the routed input wire of a split can be
 # far longer than its estimate: a gated register tree then arrives up to
 # 50 ps later than the repair saw, and the hold paths into it fall short.
-# Here the repair reads the extracted parasitics of the routed layout, adds
-# hold buffers and splits slow nets, and routes only the nets that it
-# changes, so that the clock's wires and arrivals stay as extracted.
+# Here the late branches' buffers move to the fastest flavour, and the
+# repair reads the extracted parasitics of the routed layout, adds hold
+# buffers and splits slow nets, and routes only the nets that it changes,
+# so that the clock's wires and arrivals stay as extracted.
 # hold_target is the final stage's aim (final_vt.tcl); the repair aims
 # hold_margin ps higher, for the routes of its own buffers.
 set hold_target [dict get {rs_slice 2.0 rs_engine 7.0} $level]
@@ -60,6 +61,84 @@ if {$hold_before >= $hold_target && $slew_before == 0} {
   exit
 }
 
+# Late gated branches
+# A clock split of the ECO can lengthen the input wire of a gated tree's
+# branch, so that its registers arrive long after the clock's mean (in the
+# ingress stage-3 tree, up to 72 ps after it at FF). Each buffer of a gated
+# tree whose registers' mean arrival at FF lies more than late_limit ps
+# after the clock's mean moves to the fastest flavour, which changes no
+# wire; the hold and slew repair that follows sees the new arrivals.
+set late_limit 40.0
+
+# Registers' clock pins below an output pin, by buffers, and the buffers.
+proc clock_cone {output} {
+  set buffers   {}
+  set registers {}
+  set todo [list $output]
+  while {[llength $todo] > 0} {
+    set net  [[lindex $todo 0] getNet]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend todo [$inst findITerm Y]
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  return [list $buffers $registers]
+}
+
+lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+set clock_mean [expr {[dict get $means ff] * 1e12}]
+set register_ff {}
+dict for {pin corners} $arrivals {
+  if {[dict exists $corners ff]} {
+    dict set register_ff [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners ff] * 1e12}]
+  }
+}
+set late_buffers {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach inst [lindex [clock_cone [$gate findITerm GCLK]] 0] {
+    set times {}
+    foreach register [lindex [clock_cone [$inst findITerm Y]] 1] {
+      set name [string map {\\ {}} $register]
+      if {[dict exists $register_ff $name]} {
+        lappend times [dict get $register_ff $name]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $clock_mean}]
+    if {$late > $late_limit && [regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+      lappend late_buffers $inst $late [llength $times]
+    }
+  }
+}
+foreach {inst late count} $late_buffers {
+  set from [[$inst getMaster] getName]
+  regexp {^(.*)_ASAP7_75t_(R|L)$} $from -> base
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  puts $summary [format "late branch %-40s %6.1f ps, %3d registers, %s to SLVT" [$inst getName] $late $count $from]
+}
+utl::info FLW 813 "[expr {[llength $late_buffers] / 3}] clock buffers of late gated branches moved to SLVT."
+if {[llength $late_buffers] > 0} {
+  timing_summary $reports/7_final_repair_late.rpt "After the late gated branches' buffers moved to SLVT"
+}
+write_db $build/7_repair_late.odb
+
 # The incremental global route starts before the first edit; the extracted
 # parasitics are read again after it.
 final_route_begin
@@ -77,14 +156,15 @@ timing_summary $reports/7_final_repair_estimated.rpt "After the final repair, ne
 puts $summary [format "%-32s %10d" "cells added" $added]
 puts $summary [format "%-32s %10d" "nets routed again" [dict size $touched]]
 
-# A failed or unclean route passes the database on unrepaired.
+# A failed or unclean route passes the database on with the late branches'
+# swaps only, which changed no wire.
 final_legalize $before
 set failure [final_route_nets $touched repair]
 if {$failure ne ""} {
-  puts $summary "Routing failed, the database is passed on unrepaired: $failure"
+  puts $summary "Routing failed, the database is passed on with the swaps only: $failure"
   close $summary
-  final_keep $build/7_ports.odb $build/7_ports.spef 7_repair
-  utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on unrepaired."
+  final_keep $build/7_repair_late.odb $build/7_ports.spef 7_repair
+  utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on with the swaps only."
   exit
 }
 write_db $build/7_repair.odb

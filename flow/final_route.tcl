@@ -65,11 +65,13 @@ proc final_touched_nets {before} {
   return $touched
 }
 
-# Routes the touched nets again. The incremental route can stop on a pin of
-# a net that it did not touch, finding it without access (DRT-1231): that
-# net's wires are then taken off too and the route runs again, up to three
-# times. Returns an empty string on a clean route, else the reason.
-proc final_route_nets {touched step} {
+# Routes the touched nets again. The incremental route can stop on pins of
+# nets that it did not touch, finding them without access (DRT-1231, one
+# line for each thread that meets one). Those nets' wires are then taken
+# off too and the route runs again, up to attempts times. The router writes
+# nothing back from a stopped run, so each attempt starts from the same
+# wires less the ones taken off.
+proc final_route_nets {touched step {attempts 3}} {
   global reports
   set block [ord::get_db_block]
   dict for {name net} $touched {
@@ -90,20 +92,24 @@ proc final_route_nets {touched step} {
     if {!$failed} {
       break
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$text\n$message"]]
+    if {$attempt >= $attempts || [llength $pins] == 0} {
       return $message
     }
-    set slash [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
-        || [$iterm getNet] eq "NULL"} {
-      return "$message at $pin_name, whose net was not found"
+    foreach line $pins {
+      set pin_name [lindex $line 1]
+      set slash [string last / $pin_name]
+      set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
+          || [$iterm getNet] eq "NULL"} {
+        return "$message at $pin_name, whose net was not found"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 804 "Route attempt $attempt stopped at $pin_name: [$net getName] is routed again."
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 804 "Route attempt $attempt stopped at $pin_name: [$net getName] is routed again."
   }
   set violations 0
   if {[file exists $drc_report]} {
