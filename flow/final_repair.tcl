@@ -5,10 +5,8 @@
 source flow/common.tcl
 source flow/cts_reports.tcl
 source flow/final_route.tcl
-load_design $build/7_ports.odb
 
 set reports $build/reports
-set block   [ord::get_db_block]
 
 # The ECO repairs hold on extracted parasitics, with the nets that its
 # clock splits change estimated from placement, and then routes every
@@ -37,16 +35,75 @@ proc worst_hold {} {
   return $worst
 }
 
-# Unchanged nets keep their extracted parasitics; nets that the repair
-# changes are estimated from placement, as in the ECO.
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/7_ports.spef
+# The repair runs in two sessions. The first times the routed layout,
+# decides whether anything needs repair and moves the late branches'
+# buffers; the second, on the database that the first writes, adds the
+# buffers and routes them. A swap made in the session that then repairs
+# leaves its parasitics inconsistent (EST-0104).
+proc read_timing {odb} {
+  global build sdc_file
+  load_design $odb
+  # Unchanged nets keep their extracted parasitics; nets that the repair
+  # changes are estimated from placement, as in the ECO.
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/7_ports.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
 }
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
 
+# Second session: hold and slew repair on the first one's database, and
+# the routing of the nets that it changes.
+if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
+  read_timing $build/7_repair_late.odb
+  set block   [ord::get_db_block]
+  set summary [open $reports/7_final_repair.rpt a]
+  set slew_before [slew_violators]
+
+  # The incremental global route starts before the first edit; the extracted
+  # parasitics are read again after it.
+  final_route_begin
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/7_ports.spef
+  }
+  set before [final_cell_places]
+  if {$slew_before > 0} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  set touched [final_touched_nets $before]
+  timing_summary $reports/7_final_repair_estimated.rpt "After the final repair, new nets estimated from placement"
+  puts $summary [format "%-32s %10d" "cells added" $added]
+  puts $summary [format "%-32s %10d" "nets routed again" [dict size $touched]]
+
+  # A failed or unclean route passes the database on with the late branches'
+  # swaps only, which changed no wire.
+  final_legalize $before
+  set failure [final_route_nets $touched repair]
+  if {$failure ne ""} {
+    puts $summary "Routing failed, the database is passed on with the swaps only: $failure"
+    close $summary
+    final_keep $build/7_repair_late.odb $build/7_ports.spef 7_repair
+    utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on with the swaps only."
+    exit
+  }
+  write_db $build/7_repair.odb
+
+  final_extract $build/7_repair.spef
+  timing_summary $reports/7_final_repair_after.rpt "Routed, extracted, after the final repair"
+  puts $summary [format "%-32s %10.1f" "worst hold after (ps)" [worst_hold]]
+  puts $summary [format "%-32s %10d" "slew violators after" [slew_violators]]
+  close $summary
+  puts [read [open $reports/7_final_repair.rpt]]
+  exit
+}
+
+# First session
+read_timing $build/7_ports.odb
+set block [ord::get_db_block]
 timing_summary $reports/7_final_repair_before.rpt "Routed, extracted, before the final repair"
 set hold_before [worst_hold]
 set slew_before [slew_violators]
@@ -138,40 +195,7 @@ if {[llength $late_buffers] > 0} {
   timing_summary $reports/7_final_repair_late.rpt "After the late gated branches' buffers moved to SLVT"
 }
 write_db $build/7_repair_late.odb
-
-# The incremental global route starts before the first edit; the extracted
-# parasitics are read again after it.
-final_route_begin
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/7_ports.spef
-}
-set before [final_cell_places]
-if {$slew_before > 0} {
-  repair_design -slew_margin 0 -cap_margin 0
-}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-set touched [final_touched_nets $before]
-timing_summary $reports/7_final_repair_estimated.rpt "After the final repair, new nets estimated from placement"
-puts $summary [format "%-32s %10d" "cells added" $added]
-puts $summary [format "%-32s %10d" "nets routed again" [dict size $touched]]
-
-# A failed or unclean route passes the database on with the late branches'
-# swaps only, which changed no wire.
-final_legalize $before
-set failure [final_route_nets $touched repair]
-if {$failure ne ""} {
-  puts $summary "Routing failed, the database is passed on with the swaps only: $failure"
-  close $summary
-  final_keep $build/7_repair_late.odb $build/7_ports.spef 7_repair
-  utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on with the swaps only."
-  exit
-}
-write_db $build/7_repair.odb
-
-final_extract $build/7_repair.spef
-timing_summary $reports/7_final_repair_after.rpt "Routed, extracted, after the final repair"
-puts $summary [format "%-32s %10.1f" "worst hold after (ps)" [worst_hold]]
-puts $summary [format "%-32s %10d" "slew violators after" [slew_violators]]
 close $summary
-puts [read [open $reports/7_final_repair.rpt]]
+
+set ::env(FINAL_REPAIR_ROUTE) 1
+exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_repair.tcl >@ stdout 2>@ stderr
