@@ -65,6 +65,37 @@ proc final_touched_nets {before} {
   return $touched
 }
 
+# Pins that a stopped detailed route found without access, once each and
+# without escapes: the log escapes the brackets of a name and the error
+# message does not.
+proc final_access_pins {text} {
+  set pins {}
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ {}} $pin_name]
+  }
+  return [lsort -unique $pins]
+}
+
+# The net on a pin named without escapes; the database keeps the brackets
+# of an instance's name escaped.
+proc final_pin_net {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set plain [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst  [$block findInst [string map {[ \\[ ] \\]} $plain]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $plain]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
 # Routes the touched nets again. The incremental route can stop on pins of
 # nets that it did not touch, finding them without access (DRT-1231, one
 # line for each thread that meets one). Those nets' wires are then taken
@@ -92,19 +123,15 @@ proc final_route_nets {touched step {attempts 3}} {
     if {!$failed} {
       break
     }
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$text\n$message"]]
+    set pins [final_access_pins "$text\n$message"]
     if {$attempt >= $attempts || [llength $pins] == 0} {
       return $message
     }
-    foreach line $pins {
-      set pin_name [lindex $line 1]
-      set slash [string last / $pin_name]
-      set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
-          || [$iterm getNet] eq "NULL"} {
+    foreach pin_name $pins {
+      set net [final_pin_net $pin_name]
+      if {$net eq "NULL"} {
         return "$message at $pin_name, whose net was not found"
       }
-      set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
