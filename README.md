@@ -33,7 +33,8 @@ Closed:
   `SIGNOFF PASS rs_slice` on the layout of commit 1a184e3 (sign-off
   configuration of 7c2c4de), recorded in runs/signoff.csv. A clean
   build from an empty folder at 1126c78 gave the same layout (database,
-  netlist and DEF equal) and `SIGNOFF PASS rs_slice` again.
+  netlist and DEF equal) and `SIGNOFF PASS rs_slice` again, last in
+  `make signoff` at 3b685c9 with the locked limits compared.
 - The top's clock distribution was redesigned from the floorplan (root
   by the port, trunk to a tap between the slices, an H to the slice pins;
   runs/2026-12-26-top-clock-distribution.rst) and the top rebuilt on it
@@ -60,35 +61,47 @@ Closed:
 
 Open:
 
-- rs_engine gives `SIGNOFF OPEN` on the layout of b9a07d5: the one miss
-  is port-register skew at SS, where three registers of the egress read
-  slot are clocked 57.7 ps before the mean against 46.85 ps. The ECO fed
-  them from a new leaf buffer whose predicted arrival sat at the edge of
-  its aim, and routing moved them earlier. The record row waits for a
-  passing run.
-- The port-register balance now aims at the mean and delays early groups
-  by short buffer chains (5abb0bd), and the final stage measures the
-  routed arrivals and buffers any group still 40 ps early (final_ports
-  step, 5abb0bd and 08327ae). In the build from an empty folder the ECO
-  at 5abb0bd left every port register within 33.7 ps of the mean at SS
-  and 29.2 ps at FF after routing (was 57.7 ps), but also left hold at
-  FF at -42.1 ps on 334 ingress stage-2 and stage-3 endpoints, with setup
-  at -18.0 ps at SS. The final stage's swaps brought setup to +11.5 ps
-  and hold to -32.6 ps at FF, so that layout does not close hold
-  (runs/2026-12-27-top-port-balance.rst); the next step is the ingress
-  stage-3 tree's arrival after the ECO's routing.
-- The project's own final report fails its 60 ps tree-pin bar at 5 of
-  14,346 pins at TT (worst 90.0 ps at the input of one of the ECO's split
-  buffers; was 45 pins, 95.2 ps).
+- rs_engine is not signed off. Two layouts stand:
+  - b9a07d5 (the earlier build): `SIGNOFF OPEN`, the one miss being
+    port-register skew at SS (three read-slot registers 57.7 ps before
+    the mean against 46.85 ps). Its figures fill the table below.
+  - The build from an empty folder, with the scripts of 5abb0bd to
+    3b685c9: `make signoff` at 3b685c9 gave `SIGNOFF PASS rs_slice`
+    (lock compared, layout equal to 1a184e3's) and, at the top, passes
+    every check but two: hold at FF (-21.8 ps, 138 of 27,416 endpoints,
+    ingress stage-3 and stage-2 registers) and slew at FF (18 loads of
+    one buffer at 329.9 ps against 320 ps). Port-register skew and the
+    clock-pin slew now pass there, so the pending row for them is gone.
+    Record: runs/2026-12-27-top-final-repair.rst.
+- Cause of that hold miss: the ECO's slew splits on the ingress stage-3
+  gated tree fed two single-load copies from the tree's first net, whose
+  routed wire went from 1.6 kohm and 10 fF to 5.9 kohm and 39 fF, so the
+  stage-3 registers come up to 50 ps later than the ECO's hold repair saw
+  on its placement estimate.
+- The final stage now repairs hold and slew on the routed, extracted
+  layout (flow/final_repair.tcl): it moves the late branch's clock
+  buffers to SLVT (hold at FF -42.1 to -31.2 ps, no wire changed), adds
+  hold buffers (947) and routes only the nets it changed. In both runs
+  so far the incremental detailed route stopped after 77 minutes with
+  DRT-1231 at two untouched scan-enable pins; the retry that takes their
+  nets off did not find their instances (names escaped differently in
+  the log), so the step passed on the swaps only. b255dea fixes that
+  lookup; the rerun of the top's final stage with it, its sign-off and
+  the own checks on it have not run.
+- The project's own final report fails its 60 ps tree-pin bar at TT: on
+  the empty-folder build 8 of 14,348 pins, worst 213.2 ps at the input of
+  the ECO's split buffer `clock_split_500` (on b9a07d5: 5 pins, 90.0 ps).
+  The splits put single-load copies beside their load and feed them from
+  the parent net; the fix belongs in the tree stage, with the gated trees
+  buffered for routed wire, and needs the top rebuilt from the tree.
 - The IR hot spot of the top did not move with the rebuild: 1.219% (VDD)
-  and 1.403% (VSS) at 1.0 x, against 1.211% and 1.404% before, both
-  inside the limits (doc/power_integrity.rst, section 7).
-- A `make signoff` from a clean checkout with an empty build folder is
-  not complete. The build from an empty folder, taken on at 5abb0bd, has
-  signed off the slice again (`SIGNOFF PASS rs_slice`, the same layout
-  as 1a184e3, md5 equal), and built the top through its ECO (route equal
-  to the earlier build's); its final stage, views and sign-off remain.
-  Release 1.0 has not been made.
+  and 1.403% (VSS) at 1.0 x on b9a07d5, against 1.211% and 1.404% before,
+  both inside the limits (doc/power_integrity.rst, section 7). The
+  empty-folder build's sign-off passed its IR check; its maps were not
+  drawn.
+- `make signoff` from the empty-folder build (at 3b685c9) does not pass:
+  the top's sign-off and own final report fail as above. Release 1.0 has
+  not been made.
 - Every miss stands in `signoff/pending` with its figure.
 
 The static IR drop of the last sign-off runs is recorded in
@@ -143,14 +156,23 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   met. Whether the short-pass figure meets the customer's one word per
   cycle is an open question for the customer, and the planned overlap of
   the drain is a candidate for a later release.
-- The top is not signed off: port-register skew at SS is open on the
-  layout of b9a07d5 (Status). The new balance met the bar after routing
-  in one ECO only, and that ECO left hold at FF short on the ingress
-  pipeline, for a reason not yet found.
-- The final stage's port step routes incrementally on the whole top: it
-  took 26 GB and 33 minutes, and on b9a07d5's database it stopped at an
-  untouched pin without access (DRT-1231), so that database was kept.
-  The retry added for that case (08327ae) has not run.
+- The top is not signed off: on the empty-folder build hold at FF and one
+  slew limit at FF miss (Status). The ECO's clock splits are judged on
+  placement estimates and routed afterwards, so the stage-3 ingress tree
+  came out 50 ps later than its hold repair saw.
+- The final stage's incremental routes on the whole top take 26 to 27 GB
+  and about 25 minutes a pass, as much as a full route, and every one so
+  far stopped with DRT-1231 at a pin of a net it had not touched (once at
+  a data pin, twice at the same two scan-enable pins). Taking those nets'
+  wires off and routing again is the scripted answer (b255dea); a probe
+  that took the two nets off up front went past the point where both
+  runs stopped, but was ended unfinished, so whether the route completes
+  is not known.
+- Flat timing of the empty-folder build reads setup +3.1 ps at SS, below
+  the own +5 ps bar (the top alone: +11.2 ps); that path was not read.
+- The ECO and the final stage's routing steps repeat the legalization
+  code (flow/eco.tcl and flow/final_route.tcl); eco.tcl was left as it
+  is, since any change to it reruns the top's ECO.
 - Routing every signal net again in the top's ECO cost 86 ps of setup
   against the repair's estimate; the final stage's threshold-voltage
   swaps (246 cells) recovered it without touching a wire. The top's ECO
