@@ -206,9 +206,26 @@ the point where both runs stopped (60%) without DRT-1231:
        Completing 70% with 854 violations.
        Completing 80% with 854 violations.
 
-It was stopped unfinished at the end of this session, so whether the
-route completes clean, and the hold and slew it would give, are not
-known.
+The route then completed with no violation (passes 3 to 6: 6, 1, 1, 0;
+detailed route 1 h 20 min, peak 27.4 GB), and the probe's extraction read
+(its reports/7_final_repair_after.rpt and summary):
+
+.. code-block:: text
+
+   cells added                             936
+   nets routed again                      1863
+   worst hold after (ps)                   5.9
+   slew violators after                      0
+
+   corner       WNS (ps)     TNS (ps)    hold (ps)     hold TNS
+   ss              -18.6       -146.5         31.4          0.0
+   ff              150.8          0.0          5.9          0.0
+
+This is a probe on a database outside the flow's stamps, not a flow
+result: the threshold-voltage passes (which brought setup from -18.0 to
++11.9 ps in the run above), the views and sign-off did not run on it.
+The flow reaches the same state only after its first route attempt stops
+and the retry of b255dea takes the two nets off.
 
 5. What failed or went unchecked
 ================================
@@ -218,7 +235,7 @@ known.
   against 320 ps); both stand in signoff/pending. The final repair that
   addresses both has not completed a route.
 * The retry fix (b255dea) was checked on the run's log lines only, not in
-  a routed run.
+  a routed run; the probe took the nets off by name.
 * The own tree-pin slew bar fails at 8 pins (213.2 ps). Its cause is the
   ECO's split of 2- and 3-load nets, which this stage does not touch.
 * Flat setup at SS is +3.1 ps, below the own +5 ps bar; the top alone
