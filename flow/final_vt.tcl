@@ -47,7 +47,13 @@ proc worst_through {cell delay} {
 # estimated from placement, and a few setup paths come out short. The cells
 # of each such path, endpoint excepted, move one flavour faster. A swap is
 # undone where a hold path through the cell falls below hold_keep.
-set setup_target 10.0
+# The top aims higher: in flat timing the port budgets count from a mean
+# clock arrival that takes in the slices' registers, which arrive 15 to
+# 20 ps after the top's at SS, so a stream input's path there is about
+# 8 ps shorter than the top alone reads it (m_axis_tready to the egress
+# output registers: +3.1 ps flat at 3b685c9, against the +5 ps that flat
+# timing asks). 16 ps leaves the 5 ps, the 8 ps and 3 ps for the routes.
+set setup_target [dict get {rs_slice 10.0 rs_engine 16.0} $level]
 set hold_keep    6.0
 
 set handle [open $reports/7_final_setup_swaps.rpt w]
