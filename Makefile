@@ -366,7 +366,13 @@ ir-maps:
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_TARGETS := function-rs_slice function-rs_engine early-rs_slice early-rs_engine
+CI_TARGETS := test-final-step function-rs_slice function-rs_engine early-rs_slice early-rs_engine
+
+# The final stage's route retry (flow/final_route.tcl), on stand-ins for
+# openroad and the router.
+.PHONY: test-final-step
+test-final-step:
+	bash scripts/final_step_test.sh
 
 .PHONY: ci ci-checks
 ci:

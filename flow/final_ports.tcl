@@ -206,15 +206,8 @@ if {$added == 0} {
 # A failed or unclean route keeps the ECO's database, whose port skew then
 # stands in the sign-off run.
 final_legalize $before
-set failure [final_route_nets $touched ports]
-if {$failure ne ""} {
-  set handle [open $reports/7_final_ports.rpt a]
-  puts $handle "\nRouting failed, the ECO's database is kept: $failure"
-  close $handle
-  final_keep $build/7_eco.odb $build/7_eco_after.spef 7_ports
-  utl::warn FLW 802 "Port register buffers not routed ($failure): the ECO's database is kept."
-  exit
-}
+final_route_or_keep $touched ports $reports/7_final_ports.rpt \
+  $build/7_eco.odb $build/7_eco_after.spef 7_ports "the ECO's database is kept"
 write_db $build/7_ports.odb
 
 # Extracted arrivals after the buffers

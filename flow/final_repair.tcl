@@ -82,15 +82,12 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   # A failed or unclean route passes the database on with the late branches'
   # swaps only, which changed no wire.
   final_legalize $before
-  set failure [final_route_nets $touched repair]
-  if {$failure ne ""} {
-    puts $summary "Routing failed, the database is passed on with the swaps only: $failure"
-    close $summary
-    final_keep $build/7_repair_late.odb $build/7_ports.spef 7_repair
-    utl::warn FLW 812 "Final repair not routed ($failure): the database is passed on with the swaps only."
-    exit
-  }
+  close $summary
+  final_route_or_keep $touched repair $reports/7_final_repair.rpt \
+    $build/7_repair_late.odb $build/7_ports.spef 7_repair \
+    "the database is passed on with the late branches' swaps only"
   write_db $build/7_repair.odb
+  set summary [open $reports/7_final_repair.rpt a]
 
   final_extract $build/7_repair.spef
   timing_summary $reports/7_final_repair_after.rpt "Routed, extracted, after the final repair"
@@ -198,4 +195,4 @@ write_db $build/7_repair_late.odb
 close $summary
 
 set ::env(FINAL_REPAIR_ROUTE) 1
-exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_repair.tcl >@ stdout 2>@ stderr
+final_step flow/final_repair.tcl repair

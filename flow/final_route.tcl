@@ -96,13 +96,16 @@ proc final_pin_net {pin_name} {
   return [$iterm getNet]
 }
 
-# Routes the touched nets again. The incremental route can stop on pins of
-# nets that it did not touch, finding them without access (DRT-1231, one
-# line for each thread that meets one). Those nets' wires are then taken
-# off too and the route runs again, up to attempts times. The router writes
-# nothing back from a stopped run, so each attempt starts from the same
-# wires less the ones taken off.
-proc final_route_nets {touched step {attempts 3}} {
+# Routes the touched nets again, with the nets that earlier attempts of the
+# step named (final_step). The incremental route can stop on pins of nets
+# that it did not touch, finding them without access (DRT-1231, one line
+# for each thread that meets one). A second detailed route in the same
+# session does not start clean: in the top's final repair it began with
+# 3,130 violations against the first attempt's 2,233 and stalled at 884
+# (cfed0cb), where a new session with the same nets taken off had routed
+# clean. So the nets of those pins are kept in ::final_access_nets and the
+# step runs again in a new session.
+proc final_route_nets {touched step} {
   global reports
   set block [ord::get_db_block]
   dict for {name net} $touched {
@@ -110,33 +113,38 @@ proc final_route_nets {touched step {attempts 3}} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/7_final_${step}_congestion.rpt
-  global_connect
-
-  set drc_report $reports/7_final_${step}_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    sta::redirect_string_begin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-    set text [sta::redirect_string_end]
-    puts $text
-    if {!$failed} {
-      break
-    }
-    set pins [final_access_pins "$text\n$message"]
-    if {$attempt >= $attempts || [llength $pins] == 0} {
-      return $message
-    }
-    foreach pin_name $pins {
-      set net [final_pin_net $pin_name]
+  if {[info exists ::env(FINAL_ROUTE_EXTRA)]} {
+    foreach name $::env(FINAL_ROUTE_EXTRA) {
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        return "$message at $pin_name, whose net was not found"
+        return "net $name of an earlier attempt was not found"
       }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      utl::info FLW 804 "Route attempt $attempt stopped at $pin_name: [$net getName] is routed again."
     }
+  }
+  global_route -end_incremental -congestion_report_file $reports/7_final_${step}_congestion.rpt
+  global_connect
+
+  set drc_report $reports/7_final_${step}_drc.rpt
+  file delete $drc_report
+  sta::redirect_string_begin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set text [sta::redirect_string_end]
+  puts $text
+  if {$failed} {
+    set ::final_access_nets {}
+    foreach pin_name [final_access_pins "$text\n$message"] {
+      set net [final_pin_net $pin_name]
+      if {$net eq "NULL"} {
+        set ::final_access_nets {}
+        return "$message at $pin_name, whose net was not found"
+      }
+      lappend ::final_access_nets [$net getName]
+      utl::info FLW 804 "Route of the $step step stopped at $pin_name, on [$net getName]."
+    }
+    return $message
   }
   set violations 0
   if {[file exists $drc_report]} {
@@ -146,6 +154,58 @@ proc final_route_nets {touched step {attempts 3}} {
     return "$violations violations in $drc_report"
   }
   return ""
+}
+
+# Routes the touched nets of a step. Where the route stopped at pins
+# without access and attempts are left, the step asks final_step for a new
+# session with those pins' nets taken off too. Where it fails otherwise,
+# or on the last attempt, the step's input database and parasitics pass
+# on as its output, the step's report and the log say why. Either way the
+# session ends.
+proc final_route_or_keep {touched step report odb spef to kept {attempts 3}} {
+  global build
+  set failure [final_route_nets $touched $step]
+  if {$failure eq ""} {
+    return
+  }
+  set attempt [expr {[info exists ::env(FINAL_ROUTE_ATTEMPT)] ? $::env(FINAL_ROUTE_ATTEMPT) : $attempts}]
+  if {[info exists ::final_access_nets] && [llength $::final_access_nets] > 0 && $attempt < $attempts} {
+    set earlier [expr {[info exists ::env(FINAL_ROUTE_EXTRA)] ? $::env(FINAL_ROUTE_EXTRA) : {}}]
+    set handle [open $build/7_final_${step}_retry.txt w]
+    puts $handle [lsort -unique [concat $earlier $::final_access_nets]]
+    close $handle
+    utl::info FLW 805 "Route attempt $attempt of the $step step stopped at pins without access; it runs again with their nets taken off."
+    exit
+  }
+  set handle [open $report a]
+  puts $handle "Routing failed, $kept: $failure"
+  close $handle
+  final_keep $odb $spef $to
+  utl::warn FLW 802 "The $step step's edits were not routed ($failure): $kept."
+  exit
+}
+
+# Runs a final-stage step in sessions of its own until its route needs no
+# new session: each attempt after the first takes off the wires of the
+# nets that the earlier ones found without pin access (see
+# final_route_nets). The step's edits repeat exactly at a fixed thread
+# count, so each attempt routes the same edits.
+proc final_step {script step} {
+  global build
+  set retry $build/7_final_${step}_retry.txt
+  set ::env(FINAL_ROUTE_EXTRA) {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $retry
+    set ::env(FINAL_ROUTE_ATTEMPT) $attempt
+    exec openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+    if {![file exists $retry]} {
+      break
+    }
+    set ::env(FINAL_ROUTE_EXTRA) [string trim [read [open $retry]]]
+    puts "$step: attempt [expr {$attempt + 1}] with $::env(FINAL_ROUTE_EXTRA) taken off"
+  }
+  file delete $retry
+  unset ::env(FINAL_ROUTE_EXTRA) ::env(FINAL_ROUTE_ATTEMPT)
 }
 
 # Extracts the routed layout and times it again with the SDC.
