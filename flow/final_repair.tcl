@@ -47,7 +47,7 @@ proc read_timing {odb} {
   # changes are estimated from placement, as in the ECO.
   estimate_parasitics -placement
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/7_ports.spef
+    read_spef -corner $corner $build/7_clock.spef
   }
   set ::clock_tree_built 1
   read_sdc $sdc_file
@@ -66,7 +66,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   # parasitics are read again after it.
   final_route_begin
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/7_ports.spef
+    read_spef -corner $corner $build/7_clock.spef
   }
   set before [final_cell_places]
   if {$slew_before > 0} {
@@ -84,7 +84,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   final_legalize $before
   close $summary
   final_route_or_keep $touched repair $reports/7_final_repair.rpt \
-    $build/7_repair_late.odb $build/7_ports.spef 7_repair \
+    $build/7_repair_late.odb $build/7_clock.spef 7_repair \
     "the database is passed on with the late branches' swaps only"
   write_db $build/7_repair.odb
   set summary [open $reports/7_final_repair.rpt a]
@@ -99,7 +99,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
 }
 
 # First session
-read_timing $build/7_ports.odb
+read_timing $build/7_clock.odb
 set block [ord::get_db_block]
 timing_summary $reports/7_final_repair_before.rpt "Routed, extracted, before the final repair"
 set hold_before [worst_hold]
@@ -110,7 +110,7 @@ puts $summary [format "%-32s %10d" "slew violators before" $slew_before]
 if {$hold_before >= $hold_target && $slew_before == 0} {
   puts $summary "Nothing to repair: the database is passed on."
   close $summary
-  final_keep $build/7_ports.odb $build/7_ports.spef 7_repair
+  final_keep $build/7_clock.odb $build/7_clock.spef 7_repair
   utl::info FLW 811 "Hold at $hold_before ps and no slew violator: the database is passed on."
   exit
 }
