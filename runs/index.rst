@@ -62,6 +62,9 @@ rs_engine   5abb0bd    eco       -18.0   -131.3       -42.1      --          0  
 rs_slice    3b685c9    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-27-top-final-repair.rst
 rs_engine   3b685c9    final     +11.9   0            -21.8      --          --      9,352      2026-12-27-top-final-repair.rst
 rs_engine   3b685c9    signoff   +11.2   0            -21.8      --          0       9,352      2026-12-27-top-final-repair.rst
+rs_slice    cfed0cb    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-27-top-route-retry.rst
+rs_engine   cfed0cb    final     +25.4   0            -21.8      --          --      9,352      2026-12-27-top-route-retry.rst
+rs_engine   cfed0cb    signoff   +24.7   0            -21.8      --          0       9,352      2026-12-27-top-route-retry.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on
