@@ -11,6 +11,7 @@ source flow/final_route.tcl
 # own, so that this one reads it once, after extraction. A step that routes
 # runs again in a new session where its route stops at pins without access
 # (final_step, flow/final_route.tcl).
+file delete [final_access_file]
 final_step flow/final_ports.tcl ports
 final_step flow/final_clock.tcl clock
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_repair.tcl >@ stdout 2>@ stderr

@@ -185,15 +185,27 @@ proc final_route_or_keep {touched step report odb spef to kept {attempts 3}} {
   exit
 }
 
+# Nets that a route of this final stage found without pin access. Two
+# routes with different edits (the clock repeaters' 15 nets and the final
+# repair's 1,890) stopped at the same two pins of the top's ECO database
+# (runs/2026-12-27-top-route-retry.rst), so every later step takes these
+# nets off from its first attempt. final.tcl empties the list when the
+# stage starts.
+proc final_access_file {} {
+  global build
+  return $build/7_final_access_nets.txt
+}
+
 # Runs a final-stage step in sessions of its own until its route needs no
-# new session: each attempt after the first takes off the wires of the
-# nets that the earlier ones found without pin access (see
-# final_route_nets). The step's edits repeat exactly at a fixed thread
-# count, so each attempt routes the same edits.
+# new session: each attempt takes off the wires of the nets that earlier
+# attempts and steps found without pin access (see final_route_nets). The
+# step's edits repeat exactly at a fixed thread count, so each attempt
+# routes the same edits.
 proc final_step {script step} {
   global build
   set retry $build/7_final_${step}_retry.txt
-  set ::env(FINAL_ROUTE_EXTRA) {}
+  set known [final_access_file]
+  set ::env(FINAL_ROUTE_EXTRA) [expr {[file exists $known] ? [string trim [read [open $known]]] : {}}]
   for {set attempt 1} {1} {incr attempt} {
     file delete $retry
     set ::env(FINAL_ROUTE_ATTEMPT) $attempt
@@ -202,6 +214,9 @@ proc final_step {script step} {
       break
     }
     set ::env(FINAL_ROUTE_EXTRA) [string trim [read [open $retry]]]
+    set handle [open $known w]
+    puts $handle $::env(FINAL_ROUTE_EXTRA)
+    close $handle
     puts "$step: attempt [expr {$attempt + 1}] with $::env(FINAL_ROUTE_EXTRA) taken off"
   }
   file delete $retry

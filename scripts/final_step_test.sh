@@ -10,7 +10,9 @@
 # again in a new session with the nets found so far taken off, and routes;
 # one that stops three times passes the step's input database on and
 # writes why; a net of an earlier attempt that the database lacks fails
-# the step in the same way. Prints TEST PASS or TEST FAIL with each case.
+# the step in the same way; a later step of the stage takes the nets that
+# an earlier step found off from its first attempt. Prints TEST PASS or
+# TEST FAIL with each case.
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -63,11 +65,19 @@ final_route_or_keep {} test build/reports/test.rpt in.odb in.spef 7_test "the in
 puts "routed: attempt $::attempt, taken off: $::taken_off"
 EOF
 
+# One step, or with SECOND_STEP a second one that routes at its first
+# attempt, as final.tcl runs them after emptying the stage's list.
 cat > "$work/run.tcl" <<'EOF'
 source flow/final_route.tcl
 set build build
 set ::env(THREADS) 1
+file delete [final_access_file]
 final_step flow/step.tcl test
+if {[info exists ::env(SECOND_STEP)]} {
+  set ::env(FAIL_UNTIL) 1
+  puts "second step:"
+  final_step flow/step.tcl test
+}
 if {[info exists ::env(FINAL_ROUTE_EXTRA)] || [file exists build/7_final_test_retry.txt]} {
   puts "left behind: environment or retry file"
 }
@@ -78,7 +88,7 @@ check() {
   local name=$1 fail_until=$2 missing=$3 expected=$4
   rm -f "$work/build/reports/test.rpt"
   local output
-  output=$(cd "$work" && PATH="$work/bin:$PATH" FAIL_UNTIL=$fail_until MISSING_NET=$missing tclsh run.tcl 2>&1)
+  output=$(cd "$work" && env PATH="$work/bin:$PATH" FAIL_UNTIL=$fail_until MISSING_NET=$missing ${SECOND:+SECOND_STEP=1} tclsh run.tcl 2>&1)
   [ -f "$work/build/reports/test.rpt" ] && output="$output"$'\n'"report: $(cat "$work/build/reports/test.rpt")"
   if grep -qF -- "$expected" <<< "$output" && ! grep -q "left behind" <<< "$output"; then
     echo "PASS  $name: $expected"
@@ -94,6 +104,8 @@ check "one stop"            2 none  "routed: attempt 2, taken off: net_1"
 check "two stops"           3 none  "routed: attempt 3, taken off: net_1 net_2"
 check "three stops"         4 none  "report: Routing failed, the input is passed on: DRT-1231"
 check "net no longer there" 2 net_1 "report: Routing failed, the input is passed on: net net_1 of an earlier attempt was not found"
+SECOND=1
+check "next step"           2 none  "routed: attempt 1, taken off: net_1"
 
 if [ $status -eq 0 ]; then echo "TEST PASS final_step"; else echo "TEST FAIL final_step"; fi
 exit $status
