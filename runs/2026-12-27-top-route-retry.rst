@@ -132,12 +132,17 @@ ends its session, naming those pins' nets in a file; ``final_step``
 repeats its edits (the flow repeats exactly at a fixed thread count) and
 takes those nets' wires off with the touched ones, up to three attempts;
 after the third, or on any other failure, the step passes its input
-database on, as before. scripts/final_step_test.sh runs final_step and
+database on, as before. Since two routes with different edits stopped at
+the same pins, the nets found in one step are taken off from the first
+attempt of every later step of the same final stage (aa9a087), which
+spares the final repair a failed attempt of about 75 minutes. scripts/final_step_test.sh runs final_step and
 final_route_or_keep with tclsh in place of openroad and stand-ins for
 the router: a clean route, one and two stops (each routed in a new
 session with the nets found so far), three stops and a vanished net
 (both passed on with the reason written) pass; with the accumulation of
-earlier nets removed, the two-stop case fails (``TEST FAIL``).
+earlier nets removed, the two-stop case fails (``TEST FAIL``); a sixth
+case, a later step that routes at its first attempt with the earlier
+step's net taken off, passes, and fails with the carry-over removed.
 
 4. Repeaters on the clock tree's slow routed nets
 =================================================

@@ -148,8 +148,9 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   same two scan-enable pins, which also stopped a route of 15 clock nets
   elsewhere (runs/2026-12-27-top-route-retry.rst, section 3). A second
   route in the same session does not start clean, so the retry now runs
-  in a new session (178eb52, tested on stand-ins only); why the router
-  loses those pins' access was not traced.
+  in a new session (178eb52), and later steps take the nets found off from
+  their first attempt (aa9a087); both are tested on stand-ins only. Why
+  the router loses those pins' access was not traced.
 - The ECO and the final stage's routing steps repeat the legalization
   code (flow/eco.tcl and flow/final_route.tcl); eco.tcl was left as it
   is, since any change to it reruns the top's ECO.
