@@ -182,11 +182,50 @@ repaired net's load over 45 ps after. Extracted, the worst pin before
 is 212.3 ps, so the global-route estimate overstates this net and the
 placement estimate understates it.
 
-A routed test of the step (a probe session outside the flow's stamps, on
-the same ECO database, with the scripts of 57588bd) stopped its first
-attempt at the two pins of section 3. Its second attempt, a new session
-with those nets taken off as final_step would run it, had not finished
-when this record was written.
+A routed test of the step ran in probe sessions outside the flow's
+stamps, on the same ECO database, with the scripts of 57588bd. Its first
+attempt stopped at the two pins of section 3. A second, new session with
+those nets taken off (FINAL_ROUTE_EXTRA and FINAL_ROUTE_ATTEMPT set as
+final_step sets them) routed clean:
+
+.. code-block:: text
+
+   [INFO FLW-0821] 12 clock repeaters on 3 nets.
+   [INFO DRT-0199]   Number of violations = 1196.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 890.      (pass 1)
+   [INFO DRT-0199]   Number of violations = 893.      (pass 2)
+   [INFO DRT-0199]   Number of violations = 29.       (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.        (pass 4)
+
+   Clock network slew at TT after the repeaters: routed, extracted
+   clock pins                    14360
+   worst slew (ps)                75.7
+   worst pin                clock_repeater_014536/A
+   pins over the limit               2
+     clock_repeater_014536/A                      75.7
+     clock_repeater_214538/A                      60.7
+
+A probe session then timed the extracted result (flow SDC, SS and FF)
+against the ECO database the step started from:
+
+=====================================  ==========  ==========  ==================  ==================
+Extracted, before any final repair     setup SS    hold FF     hold TNS FF         stage-3 registers
+                                                                                   at FF (mean, max)
+=====================================  ==========  ==========  ==================  ==================
+ECO database (7_ports)                 -18.0 ps    -42.1 ps    -4,411.1 ps         +29.9, +72.4 ps
+with the clock repeaters, routed       -18.2 ps    -5.8 ps     -17.4 ps            +16.3, +38.5 ps
+=====================================  ==========  ==========  ==================  ==================
+
+(arrivals after the clock's mean register arrival at FF; the stage-2
+registers moved from +1.9 to +3.5 ps.) The repeaters bring the stage-3
+registers 13.6 ps nearer the mean and take hold at FF from -42.1 to
+-5.8 ps before any hold buffer, and 8 tree pins over 60 ps become 2: the
+inputs of two of the four repeaters on the stage-3 tree's first net,
+which still spans about half its old extent. The flow's final repair
+would start from this database; the two pins would stay over the own
+bar, so a repeater placed nearer the driver on that net is the next
+step for the bar. The (-18 ps) setup is recovered by the final stage's
+threshold-voltage swaps, as in both runs of section 2.
 
 5. What failed or went unchecked
 ================================
@@ -195,7 +234,8 @@ when this record was written.
   slew at FF (18 pins) stand as pending rows, since the final repair's
   route did not complete.
 * The own tree-pin slew bar fails (213.2 ps, 8 pins); flow/final_clock.tcl
-  addresses it and has not run in the flow.
+  addresses it and has not run in the flow. In a routed probe it left 2
+  pins over the bar (75.7 and 60.7 ps).
 * The new-session retry is tested on stand-ins only; it has not run in a
   routed flow stage.
 * The cause of the phantom violations of a same-session second route was

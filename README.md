@@ -78,7 +78,11 @@ Open:
   stage-2 and stage-3 gated trees, whose first nets routed far longer
   than the ECO estimated. 57588bd adds repeaters on those nets in the
   final stage (flow/final_clock.tcl: 12 repeaters on 3 nets); it has not
-  run in the flow.
+  run in the flow. In a routed probe on the same database (new session,
+  routed clean) it left 2 pins over the bar (75.7 and 60.7 ps, inputs of
+  repeaters on the stage-3 tree's first net) and took hold at FF from
+  -42.1 to -5.8 ps before any hold buffer
+  (runs/2026-12-27-top-route-retry.rst, section 4).
 - Flat timing fails hold at FF with the top (-21.8 ps, the same paths).
 - `make signoff` at cfed0cb does not pass, for the three items above.
   Release 1.0 has not been made.
