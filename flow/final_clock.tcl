@@ -10,14 +10,22 @@
 # This step reads the routed layout's extracted slews at TT. Each tree net
 # with a load over trigger ps gets repeaters: its loads that lie more than
 # near um from the driver are grouped (loads within radius um of a group's
-# farthest load join it), and each group is driven by a new buffer halfway
-# between the driver and the group's middle. The net then spans about half
-# its old extent, and each repeater drives the other half. A repeated group
-# is clocked one buffer deeper on a shorter wire; the hold repair that
-# follows times the routed result. The trunk, the slice branches and the
-# nets into and out of the port registers' leaf buffers (port_clkbuf_*,
-# flow/cts_port_balance.tcl), which are balanced by design, are left alone.
-# Only the nets that change are routed again.
+# farthest load join it), and each group is driven by new buffers on the
+# line from the driver to the group's middle. A group d um away gets
+# n - 1 buffers at equal steps, n = max(2, ceil(d / segment)), so that no
+# wire of the chain is longer than segment um and a near group gets one
+# buffer halfway. The segment of 45 um is about the longest branch that
+# met the bar in a routed probe of these repeaters (the ingress stage-2
+# nets' farthest, 43.5 um, read 37.8 ps at TT); one buffer halfway to a group 139 um away left a 70 um branch on
+# the stage-3 tree's first net, whose far end read 75.7 ps at TT, and the
+# branch beside it on the same route 60.7 ps
+# (runs/2026-12-27-top-route-retry.rst, section 4). The driver's net then
+# spans at most half its old extent and no more than segment um a branch.
+# A repeated group is clocked one or more buffers deeper on shorter wires;
+# the hold repair that follows times the routed result. The trunk, the
+# slice branches and the nets into and out of the port registers' leaf
+# buffers (port_clkbuf_*, flow/cts_port_balance.tcl), which are balanced by
+# design, are left alone. Only the nets that change are routed again.
 
 # The bar is at TT, so this session holds the TT corner alone.
 set ::env(CORNERS) tt
@@ -30,6 +38,7 @@ set reports $build/reports
 set trigger 55.0
 set near    25.0
 set radius  30.0
+set segment 45.0
 set master  BUFx12_ASAP7_75t_L
 
 load_design $build/7_ports.odb
@@ -118,13 +127,24 @@ foreach plan $plans {
       set sum_x [expr {$sum_x + [lindex $at 0]}]
       set sum_y [expr {$sum_y + [lindex $at 1]}]
     }
-    set x [microns [expr {([lindex $from 0] + $sum_x / [llength $pins]) / 2.0}]]
-    set y [microns [expr {([lindex $from 1] + $sum_y / [llength $pins]) / 2.0}]]
-    set name clock_repeater_$count
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    puts $summary [format "%-48s %9.1f %6d %-22s (%.1f, %.1f)" $net_name $worst [llength $pins] $name $x $y]
-    incr count
+    set to [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    set steps [expr {max(2, int(ceil([microns_between $from $to] / $segment)))}]
+    # The chain is built from the group back to the driver: each new
+    # buffer drives the one inserted before it.
+    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+      set x [microns [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $step / double($steps)}]]
+      set y [microns [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $step / double($steps)}]]
+      set name clock_repeater_$count
+      set loads [llength $pins]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      # insert_buffer may add a number to the name: the new buffer is the
+      # driver of the first load's net.
+      set inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      puts $summary [format "%-48s %9.1f %6d %-22s (%.1f, %.1f)" $net_name $worst $loads [$inst getName] $x $y]
+      set pins [list [get_pins "[$inst getName]/A"]]
+      incr count
+    }
   }
 }
 utl::info FLW 821 "$count clock repeaters on [llength $plans] nets."
