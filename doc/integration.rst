@@ -87,8 +87,8 @@ so the chip's tree must reach the router's registers at the same time.
 =====================  ========================  ========  ========  ======
 Clock at registers     SS (ps)                   TT (ps)   FF (ps)   Source
 =====================  ========================  ========  ========  ======
-rs_engine core_clk     445.3 (387.7 to 513.5)    331.2     266.1     TR
-rs_engine apb_clk      160.2 (147.0 to 175.5)    116.0     91.7      TR
+rs_engine core_clk     447.0 (403.2 to 511.7)    332.6     267.2     TR
+rs_engine apb_clk      159.9 (146.5 to 175.3)    115.8     91.6      TR
 rs_slice alone         249.2 (224.5 to 280.1)    180.5     141.8     SR
 =====================  ========================  ========  ========  ======
 
@@ -289,9 +289,9 @@ an estimate, since each SRAM counts at the specification's figure
 ==================================  ===========  ======
 Item                                Value        Source
 ==================================  ===========  ======
-top with slices, virus load at TT   134.3 mW     TS
-the same at 1.25 times              167.9 mW     TS
-supply current at 1.25 times        239.8 mA     TS
+top with slices, virus load at TT   134.4 mW     TS
+the same at 1.25 times              168.0 mW     TS
+supply current at 1.25 times        240.0 mA     TS
 one slice alone, virus load at TT   25.46 mW     SS
 ==================================  ===========  ======
 
@@ -430,9 +430,11 @@ The following limitations are known.
   sets ``EVENT.err_column``.
 * The matrix must be loaded again after MBIST, a core reset, an aborted
   solve or an APB bank write.
-* The wire from ``core_clk`` to the top's root clock buffer is long, and
-  its slew reaches 95.2 ps at TT with the assumed BUFx4_R driver (source
-  TR). The chip should drive ``core_clk`` at least as strongly as that.
+* The top's root clock buffer (``clock_root``) stands beside the
+  ``core_clk`` pin, and with the assumed BUFx4_R driver no pin of the
+  tree, the root buffer's input included, reads over 58.4 ps at TT
+  (source TR). The chip should drive ``core_clk`` at least as strongly as
+  that.
 * ``apb_pprot`` is ignored.
 
 10. Estimates
@@ -462,21 +464,22 @@ IR drop                                    from that power
 ==========================
 
 The figures of these notes come from the runs listed in the following
-table. The top's layout is that of b9a07d5: its tree and route were made
-by the scripts of 9663f25, its ECO by those of b9a07d5, which leaves the
-ECO unchanged, and its final stage by b9a07d5.
+table. The top's layout is that of e23fc40, the signed-off layout: its
+tree and route were made by the scripts of 9663f25, its ECO by those of
+5abb0bd, and its final stage by e23fc40, in the build from an empty
+folder (runs/2026-12-27-top-final-flow.rst).
 
 =====  ==================================================================  ========================
 Key    Run                                                                 Layout, commit
 =====  ==================================================================  ========================
-T      top's final database, DEF and grid reports (flow stages)            top, b9a07d5
+T      top's final database, DEF and grid reports (flow stages)            top, e23fc40
 S      slice's final database and DEF (flow stages)                        slice, 1a184e3
-TS     ``signoff run signoff/rs_engine.toml``, SIGNOFF OPEN                top, b9a07d5
+TS     ``signoff run signoff/rs_engine.toml --record``, SIGNOFF PASS       top, e23fc40
 SS     ``signoff run signoff/rs_slice.toml``, SIGNOFF PASS (configuration   slice, 1a184e3
        of 7c2c4de)
-TR     ``make report-rs_engine`` on the parasitics of TS                   top, b9a07d5
+TR     ``make report-rs_engine`` on the parasitics of TS                   top, e23fc40
 SR     ``make report-rs_slice`` on the parasitics of SS                    slice, 1a184e3
-V      ``make <level>-views`` and ``make views-check`` on T and S          top b9a07d5, slice
+V      ``make <level>-views`` and ``make views-check`` on T and S          top e23fc40, slice
                                                                            1a184e3
-SDC    constraints/ and signoff/\*.limits.toml                             b9a07d5
+SDC    constraints/ and signoff/\*.limits.toml                             e23fc40
 =====  ==================================================================  ========================

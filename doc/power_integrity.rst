@@ -73,8 +73,8 @@ simulation without cell delays.
 ==================
 
 The figures of sections 2 and 4 to 6 come from the whole sign-off runs
-listed in the following table, the top's from b9a07d5 unless fb8101a or
-cfed0cb is named, ``signoff run signoff/rs_slice.toml
+listed in the following table, the top's from b9a07d5 unless fb8101a,
+cfed0cb or e23fc40 is named, ``signoff run signoff/rs_slice.toml
 --record`` and ``signoff run signoff/rs_engine.toml``. Their output
 folders were checked against the layouts: the layout hash in each run's
 report.json equals that of the level's final database in the build, and
@@ -93,6 +93,9 @@ top    fb8101a, before the clock-tree   OPEN (clock     runs/2026-12-26-top-tree
 top    cfed0cb, build from an empty     OPEN (hold and  runs/2026-12-27-top-route-retry.rst,
        folder (make signoff)            slew at FF,     section 2
                                         record)
+top    e23fc40, build from an empty     PASS            runs/2026-12-27-top-final-flow.rst,
+       folder (signoff run --record                     section 4
+       after make signoff)
 =====  ===============================  ==============  ======================================
 
 The sign-off IR step solves each net once at the workload's power
@@ -142,20 +145,25 @@ top     VSS   b9a07d5             9.823       1.403%    12.279      1.754%    (2
 top     VDD   cfed0cb             8.468       1.210%    10.585      1.512%    (208.06, 167.67)    max_length7776
 top     VSS   cfed0cb             9.785       1.398%    12.231      1.747%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
                                                                                                   .mac_clk
+top     VDD   e23fc40             8.478       1.211%    10.597      1.514%    (208.06, 167.67)    max_length7776
+top     VSS   e23fc40             9.795       1.399%    12.244      1.749%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
+                                                                                                  .mac_clk
 ======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
 
 Every figure of the runs of section 3 is within its level's share at
 1.25 x. The smallest margin is the top's VSS, 0.246 percentage points
-under its 2.0% (0.245 on fb8101a, 0.253 on cfed0cb).
+under its 2.0% (0.245 on fb8101a, 0.253 on cfed0cb, 0.251 on e23fc40).
 
 The maps of the runs of section 3 follow, each red at its own worst point;
-the top's are those of the run of cfed0cb. The top's maps of fb8101a,
+the top's are those of the run of e23fc40 (the signed-off layout). The
+maps of cfed0cb, which these replace, are in the repository's history at
+commit b983a5e and were not kept under other names. The top's maps of fb8101a,
 from before the rebuild, are kept as doc/figures/rs_engine_ir_vdd_fb8101a.png
 and rs_engine_ir_vss_fb8101a.png, and those of b9a07d5 as
 rs_engine_ir_vdd_b9a07d5.png and rs_engine_ir_vss_b9a07d5.png (each drawn
-by ``make ir-maps`` from that run). The run of cfed0cb has its worst
-points at the same places as b9a07d5 and fb8101a, with the same
-instances there (``make ir-report`` on that run: clock buffers 31.8% and
+by ``make ir-maps`` from that run). The runs of cfed0cb and e23fc40 have
+their worst points at the same places as b9a07d5 and fb8101a, with the
+same instances there (``make ir-report`` on each: clock buffers 31.8% and
 35.1% of the window's power on VDD and VSS, hold buffers 8.0% and 8.4%).
 
 .. figure:: figures/rs_slice_ir_vdd.png
@@ -171,14 +179,14 @@ instances there (``make ir-report`` on that run: clock buffers 31.8% and
 .. figure:: figures/rs_engine_ir_vdd.png
    :width: 700
 
-   rs_engine, VDD, layout of cfed0cb (build from an empty folder): worst
-   8.47 mV (1.210%) in the spine. The slices are the four points in the corners, and the dark
+   rs_engine, VDD, layout of e23fc40 (build from an empty folder, signed
+   off): worst 8.48 mV (1.211%) in the spine. The slices are the four points in the corners, and the dark
    rectangles are the eight matrix banks.
 
 .. figure:: figures/rs_engine_ir_vss.png
    :width: 700
 
-   rs_engine, VSS, layout of cfed0cb: worst 9.79 mV (1.398%) at the same
+   rs_engine, VSS, layout of e23fc40: worst 9.80 mV (1.399%) at the same
    place.
 
 5. What draws the current at the worst points
@@ -277,7 +285,9 @@ VSS   1.754%      0.534%      2.288%       1.521% (u_slice2)     2.055%       3.
 The sums come from the runs of section 3 (top on the layout of b9a07d5,
 slice on the layout of 1a184e3). With the top's run of cfed0cb they are
 2.020% (VDD) and 2.281% (VSS) for the worsts, and 1.832% (u_slice3) and
-2.055% (u_slice2) at the slice. No flat IR analysis of the top with the
+2.055% (u_slice2) at the slice, and with that of e23fc40 2.022% (VDD) and
+2.283% (VSS) for the worsts, and 1.832% (u_slice3) and 2.055% (u_slice2)
+at the slice. No flat IR analysis of the top with the
 slices' grids was made. In the slice's run its 21 M6 pins are ideal
 supplies, while in the top's run the slice's 25.46 mW is drawn from the
 top's grid at the slice's supply nodes (spread evenly over them, as the
@@ -319,6 +329,10 @@ build from an empty folder: layout     134.2 mW  1.210%          1.398%         
 of cfed0cb, whole run,                           (8.47 mV)       (9.79 mV)       (207.90, 167.40)
 runs/2026-12-27-top-route-retry.rst,
 section 2
+signed-off layout of e23fc40, whole    134.4 mW  1.211%          1.399%          (208.06, 167.67) and
+run,                                             (8.48 mV)       (9.80 mV)       (207.90, 167.40)
+runs/2026-12-27-top-final-flow.rst,
+section 4
 =====================================  ========  ==============  ==============  ===========================
 
 The before and after of the grid change are not comparable. The run

@@ -65,6 +65,9 @@ rs_engine   3b685c9    signoff   +11.2   0            -21.8      --          0  
 rs_slice    cfed0cb    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-27-top-route-retry.rst
 rs_engine   cfed0cb    final     +25.4   0            -21.8      --          --      9,352      2026-12-27-top-route-retry.rst
 rs_engine   cfed0cb    signoff   +24.7   0            -21.8      --          0       9,352      2026-12-27-top-route-retry.rst
+rs_slice    e23fc40    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-27-top-final-flow.rst
+rs_engine   e23fc40    final     +24.6   0            +9.9       --          --      9,379      2026-12-27-top-final-flow.rst
+rs_engine   e23fc40    signoff   +24.7   0            +9.9       --          0       9,379      2026-12-27-top-final-flow.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -13,47 +13,73 @@ multiply-accumulate over four 64x256 accumulator banks.
 
 <img src="doc/figures/rs_engine_7_final.png" width="360" alt="rs_engine, final layout">
 
-*rs_engine, final layout of `make signoff` at commit cfed0cb (build from
-an empty folder): the four slices as abstracts in the corners, the eight
+*rs_engine, signed-off final layout of commit e23fc40 (build from an
+empty folder): the four slices as abstracts in the corners, the eight
 matrix banks in the spine, stream pins on the south edge. Drawn by
 scripts/picture.tcl (`make figures`); the slice's own layout is
 doc/figures/rs_slice_7_final.png.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-RTL is frozen at commit 4412629 (doc/specification.rst, section 13), and
-changed once since, for a report: the egress output gate no longer takes
-`m_axis_tready` into its enable. The top outline is 353.214 x 235.44 um,
-a die area of 83,161 um2 (goal at most 83,170), and the slice's 132.3 x
-111.24 um (14,717 um2, goal at most 14,720).
+**Release 1.0** is the layout of commit e23fc40, signed off at both
+levels: `SIGNOFF PASS rs_slice` and `SIGNOFF PASS rs_engine`, and the
+same under the release bars (`signoff run signoff/<level>.toml
+--release`). The commit that states it is the one that carries this
+README; it changes only documents, `signoff/pending` and
+`runs/signoff.csv` against e23fc40. The RTL is frozen at commit 4412629
+(doc/specification.rst, section 13), and changed once since, for a
+report: the egress output gate no longer takes `m_axis_tready` into its
+enable. The top outline is 353.214 x 235.44 um, a die area of 83,161 um2
+(goal at most 83,170), and the slice's 132.3 x 111.24 um (14,717 um2,
+goal at most 14,720).
 
-The figures below come from `make signoff` at commit cfed0cb, run on the
-build from an empty folder (the stamps compare content, so stages whose
-inputs were unchanged were taken as built): runs/2026-12-27-top-route-retry.rst.
+The figures below come from one build, made from an empty folder, at
+commit e23fc40 (runs/2026-12-27-top-final-flow.rst):
+
+- `make signoff` at e23fc40 ran the flow (only the final stages' inputs
+  had changed; stamps compare content) and the slice's sign-off:
+  `SIGNOFF PASS rs_slice` with the locked limits compared. Its top
+  sign-off read, at slack and electrical, "nothing fails under the
+  pending row: remove the row", since hold at FF and the FF slew limits
+  were now met; that run was stopped there, the rows were removed
+  (d324c63), and `signoff run signoff/rs_engine.toml --record` on the
+  same build gave `SIGNOFF PASS rs_engine` (29 passed) and wrote the
+  top's first row in runs/signoff.csv.
+- The own checks ran one by one on the same build, each as `make
+  <target>`: the final reports of both levels, scan shift at both levels,
+  the reset check, flat timing, the views check and MBIST on the whole
+  engine. All pass.
+- `signoff run --release` passed at both levels on the same build (the
+  top's after its record was written).
+
+What was not done: `make signoff` has not run uninterrupted at the
+landed commit; its steps ran as listed above on the same build, and a
+full run now would find every flow stage up to date.
 
 Closed:
 
-- rs_slice is **signed off**: `SIGNOFF PASS rs_slice` in `make signoff` at
-  cfed0cb with the locked limits compared, and `signoff run
-  signoff/rs_slice.toml --release` on the same layout gave `SIGNOFF PASS
-  rs_slice` under the release bars. The layout is that of commit 1a184e3
-  (database, netlist and DEF equal), first signed off with the
-  configuration of 7c2c4de and recorded in runs/signoff.csv.
-- The top's sign-off passes 27 checks, among them setup (+24.7 ps at SS),
-  hold at SS (+24.1 ps), port-register skew (43.6 ps at SS, limit 46.85
-  ps), clock-pin slew (50.2 ps at TT), IR drop, power, DRC and LVS.
-- Flat timing of the top with the four slices passes setup (+16.1 ps at
-  SS, bar +5 ps; +3.1 ps at 3b685c9, fixed by the final swaps' higher aim
-  at the top in cfed0cb) and the slices' clock against the top's
-  registers (+15.1 to +19.5 ps at SS, +11.9 to +16.5 ps at FF, bar 25 ps).
+- Both levels signed off (above). Top: setup +24.7 ps at SS, hold +30.6
+  ps at SS and +9.9 ps at FF, port-register skew 42.7 ps at SS (limit
+  46.85 ps), clock-pin slew 50.2 ps at TT, IR drop 1.211% on VDD and
+  1.399% on VSS at 1.0 x (limit 1.6%), DRC and LVS clean.
+- The top's final stage (flow/final*.tcl) now closes in the flow: clock
+  repeaters on the slow routed gated-tree nets (flow/final_clock.tcl,
+  chains at steps of at most 45 um since e23fc40) took the tree pins over
+  60 ps at TT from 8 (213.2 ps) to 0 (58.4 ps) and hold at FF before the
+  final repair from -42.1 to -3.7 ps; the final repair (316 cells, 631
+  nets) routed in its first attempt with the two nets without pin access
+  carried from the clock step, and left hold at FF at +9.9 ps.
+- Flat timing of the top with the four slices: setup +16.1 ps at SS,
+  hold +9.9 ps at FF (bar +5 ps in both modes); the slices' registers
+  within +14.8 to +19.2 ps of the top's register mean at SS and +12.3 to
+  +16.9 ps at FF (bar 25 ps).
 - The top's clock distribution was designed from the floorplan (root by
   the port, trunk to a tap between the slices, an H to the slice pins;
   runs/2026-12-26-top-clock-distribution.rst).
 - Scan shift through every chain, the four-state reset check, the
-  floorplan checks of both levels, the slice's final report, the views'
-  read-back and MBIST over APB on the whole engine's final netlists (6 of
-  6 cases) pass.
+  floorplan checks of both levels, both levels' final reports (every
+  tree pin at TT within 60 ps), the views' read-back and MBIST over APB
+  on the whole engine's final netlists (6 of 6 cases) pass.
 - The bench counts every SRAM's enable cycles in the power window and
   fails below the specification's share; all 24 SRAMs meet it on RTL and
   netlists (runs/2026-12-26-virus-window-mutants.rst). The sequencer's
@@ -63,66 +89,45 @@ Closed:
 
 Open:
 
-- rs_engine is not signed off: `SIGNOFF OPEN rs_engine` at cfed0cb, with
-  hold at FF (-21.8 ps, 138 of 27,416 endpoints, ingress stage-2 and
-  stage-3 registers) and slew at FF (18 loads of one buffer, 329.9 ps
-  against 320 ps) under pending rows, and the record row. Both wait on
-  the final stage's hold and slew repair, whose incremental route did not
-  complete: its first attempt stopped at two scan-enable pins without
-  access (DRT-1231), and the second, in the same session, stalled at 884
-  violations, where a new session with the same two nets taken off had
-  routed clean. 178eb52 runs each retry in a new session; it has not run
-  in the flow.
-- The project's own final report fails its 60 ps tree-pin bar at TT: 8 of
-  14,348 pins, worst 213.2 ps at `clock_split_500/A`, all on the ingress
-  stage-2 and stage-3 gated trees, whose first nets routed far longer
-  than the ECO estimated. 57588bd adds repeaters on those nets in the
-  final stage (flow/final_clock.tcl: 12 repeaters on 3 nets); it has not
-  run in the flow. In a routed probe on the same database (new session,
-  routed clean) it left 2 pins over the bar (75.7 and 60.7 ps, inputs of
-  repeaters on the stage-3 tree's first net) and took hold at FF from
-  -42.1 to -5.8 ps before any hold buffer
-  (runs/2026-12-27-top-route-retry.rst, section 4).
-- Flat timing fails hold at FF with the top (-21.8 ps, the same paths).
-- `make signoff` at cfed0cb does not pass, for the three items above.
-  Release 1.0 has not been made.
-- Every miss stands in `signoff/pending` with its figure.
+- One uninterrupted `make signoff` at the landed commit (above).
+- The items under "Open items and known weaknesses" below; none is a
+  sign-off miss. `signoff/pending` holds no row.
 
-The static IR drop of the last sign-off runs is recorded in
+The static IR drop of the sign-off runs is recorded in
 doc/power_integrity.rst, with the maps doc/figures/<level>_ir_<rail>.png
-(`make ir-maps`, the top's from the run of cfed0cb) and each rail's worst
-point and what draws the current there (`make ir-report`).
+(`make ir-maps`, the top's from the signed-off run of e23fc40) and each
+rail's worst point and what draws the current there (`make ir-report`).
 
 The targets and the measured results are given below. Figures name the
 run that made them and the commit of the sources; unless another run is
-named, they come from `make signoff` at cfed0cb (the slice's layout is
-that of 1a184e3).
+named, they come from the runs of e23fc40 listed above (the slice's
+layout is that of 1a184e3, unchanged since).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top +24.7 ps | `signoff run` of each level in `make signoff`; cfed0cb |
-| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +24.1 ps (SS), **-21.8 ps (FF), 138 endpoints, open**; flat timing with the four slices: +16.1 ps setup at SS, -21.8 ps hold at FF (bar +5 ps) | same runs; `make flat`; cfed0cb |
-| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top 1.0% of cells (0.7% of cell area) | `make report-<level>` (scripts/final_report.tcl); cfed0cb |
-| Stream input and output delay | 330 ps | in the SDC; sign-off's sdc and constrained checks pass; port-register skew 43.6 ps at SS (limit 46.85 ps) | `signoff run` rs_engine; cfed0cb |
-| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top 1.210% on VDD, 1.398% on VSS (9.79 mV); at 1.25 x the worst sum is 2.28% (VSS); each SRAM at the specification's estimate | `signoff run`, ir; cfed0cb; doc/power_integrity.rst |
-| Power in the virus window (TT) | recorded | slice 25.46 mW; top 134.2 mW, each slice counted with its own run; each SRAM at the specification's 1.8 or 0.7 mW (review R9) | `signoff run`, power; cfed0cb |
-| tile_cycles | at most 64 | 64 | `signoff run`, bench, test=workload; cfed0cb |
-| solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,272 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; cfed0cb |
-| words_per_cycle | recorded | 0.9924 on the sustained stripe; 0.705 on back-to-back 10+4 encodes (908 cycles a pass) | test=workload, test=encode; cfed0cb |
-| Slice cells | about 24,000 | 23,553 at synthesis (ROWS = 4), 26,807 in the final layout | `signoff run` and `make report-rs_slice`; cfed0cb |
-| Top own cells | about 17,000 | 46,732 at synthesis; 56,313 in the final layout | `signoff run` and `make report-rs_engine`; cfed0cb |
-| Top utilization | recorded | 62.7% of the rows in the final layout (353.21 x 235.44 um) | `make report-rs_engine`; cfed0cb |
-| Slice utilization | 48% | 50.7% of the rows in the final layout (132.3 x 111.24 um) | `make report-rs_slice`; cfed0cb |
-| Top outline | about 3:2, channels at most 12 um | 353.21 x 235.44 um (1.500:1), channels 10.74 um | floorplan check; cfed0cb |
-| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the final top | `make report-rs_engine` (floorplan check); cfed0cb |
-| Clock-pin slew, slice tree | 60 ps at TT | 49.5 ps | `signoff run` rs_slice; cfed0cb |
-| Clock-pin slew, top | 60 ps at TT at the registers (sign-off) | 50.2 ps at the registers; **at every tree pin up to 213.2 ps, 8 of 14,348 pins over 60 ps (own bar, open)** | `signoff run` clocks and `make report-rs_engine`; cfed0cb |
-| Slices' clock against the top's registers | within 25 ps (own bar) | +15.1 to +19.5 ps at SS, +11.9 to +16.5 ps at FF | `make flat`; cfed0cb |
-| Scan | full scan, chains per domain | 2 slice chains of 1,243 and 10 top chains (2,468 to 2,469, and 723 on apb_pclk), each shifted through in simulation on the final netlists | `make scan-<level>` (scripts/scan_shift.sh); cfed0cb |
-| Testbench | every run passes | bench and gatesim pass at both levels, on RTL and on each level's synthesized and final netlists (at the top the slices run as RTL) | `signoff run` of each level; cfed0cb |
-| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, on each level's final netlist, and on the whole engine's final netlists with faults placed in chosen banks (6 of 6 cases) | test=mbist*; `signoff run`; `make mbist-engine`; cfed0cb |
+| Core clock, setup at SS with 5% OCV | 0.937 ns, WNS >= 0 | slice +16.1 ps; top +24.7 ps | `signoff run` of each level; e23fc40 |
+| Hold at SS and FF | closed | slice +4.2 ps (worst of SS and FF); top +30.6 ps (SS), +9.9 ps (FF); flat timing with the four slices: +16.1 ps setup at SS, +9.9 ps hold at FF (bar +5 ps) | same runs; `make flat`; e23fc40 |
+| SLVT share | at most 25% of cells | slice 1.0% of cells (0.8% of cell area); top 0.9% of cells (0.7% of cell area) | `make report-<level>` (scripts/final_report.tcl); e23fc40 |
+| Stream input and output delay | 330 ps | in the SDC; sign-off's sdc and constrained checks pass; port-register skew 42.7 ps at SS (limit 46.85 ps) | `signoff run` rs_engine; e23fc40 |
+| Static IR drop at 1.25 x virus power | 3% (0.8% slice, 1.6% top at 1.0 x) | slice 0.427% (2.99 mV); top 1.211% on VDD, 1.399% on VSS (9.80 mV); at 1.25 x the worst sum is 2.28% (VSS); each SRAM at the specification's estimate | `signoff run`, ir; e23fc40; doc/power_integrity.rst |
+| Power in the virus window (TT) | recorded | slice 25.46 mW; top 134.4 mW, each slice counted with its own run; each SRAM at the specification's 1.8 or 0.7 mW (review R9) | `signoff run`, power; e23fc40 |
+| tile_cycles | at most 64 | 64 | `signoff run`, bench, test=workload; e23fc40 |
+| solve_cycles (8 erasures, 512 columns) | at most 2,500 | 2,272 (bench, polled over APB, an upper bound); 2,214 in the solver's own simulation | test=workload; e23fc40 |
+| words_per_cycle | recorded | 0.9924 on the sustained stripe; 0.705 on back-to-back 10+4 encodes (908 cycles a pass) | test=workload, test=encode; e23fc40 |
+| Slice cells | about 24,000 | 23,553 at synthesis (ROWS = 4), 26,807 in the final layout | `signoff run` and `make report-rs_slice`; e23fc40 |
+| Top own cells | about 17,000 | 46,732 at synthesis; 56,642 in the final layout | `signoff run` and `make report-rs_engine`; e23fc40 |
+| Top utilization | recorded | 62.8% of the rows in the final layout (353.21 x 235.44 um) | `make report-rs_engine`; e23fc40 |
+| Slice utilization | 48% | 50.7% of the rows in the final layout (132.3 x 111.24 um) | `make report-rs_slice`; e23fc40 |
+| Top outline | about 3:2, channels at most 12 um | 353.21 x 235.44 um (1.500:1), channels 10.74 um | floorplan check; e23fc40 |
+| South-edge pin order | byte-interleaved, TUSER and handshakes east | 1,062 pins in order on the final top | `make report-rs_engine` (floorplan check); e23fc40 |
+| Clock-pin slew, slice tree | 60 ps at TT | 49.5 ps | `signoff run` rs_slice; e23fc40 |
+| Clock-pin slew, top | 60 ps at TT | 50.2 ps at the registers (sign-off); 58.4 ps at the worst of 14,361 tree pins, none over (own bar; listed at SS: 63.9 ps, 9 pins over, and FF: 56.5 ps) | `signoff run` clocks and `make report-rs_engine`; e23fc40 |
+| Slices' clock against the top's registers | within 25 ps (own bar) | +14.8 to +19.2 ps at SS, +12.3 to +16.9 ps at FF | `make flat`; e23fc40 |
+| Scan | full scan, chains per domain | 2 slice chains of 1,243 and 10 top chains (2,468 to 2,469, and 723 on apb_pclk), each shifted through in simulation on the final netlists | `make scan-<level>` (scripts/scan_shift.sh); e23fc40 |
+| Testbench | every run passes | bench and gatesim pass at both levels, on RTL and on each level's synthesized and final netlists (at the top the slices run as RTL) | `signoff run` of each level; e23fc40 |
+| MBIST of all 24 SRAMs | passes, injected faults reported | passes on RTL with stuck-at and coupling faults, on each level's final netlist, and on the whole engine's final netlists with faults placed in chosen banks (6 of 6 cases) | test=mbist*; `signoff run`; `make mbist-engine`; e23fc40 |
 | SRAM accesses in the power window | every cycle (accumulator banks), 256 of every 262 cycles (matrix banks) | 1,601 of 1,601 cycles; 1,588 to 1,590 of 1,601 (1,564 needed) | test=workload on RTL and netlists; ff188db |
-| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 18 of 20, the survivors argued equivalent or unreachable | `signoff run`, mutants; cfed0cb |
+| Mutants | 26 of 30 and 14 of 20 caught | rs_slice 29 of 30 and 19 of 20; rs_engine 28 of 30 and 18 of 20, the survivors argued equivalent or unreachable | `signoff run`, mutants; e23fc40 |
 | Coverage | 90% of lines and branches | rs_slice 100% and 100%; rs_engine 99.29% and 98.92% | same runs |
 
 The top's own logic is 2.7 times its estimate; the flip-flops of the
@@ -140,21 +145,26 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   met. Whether the short-pass figure meets the customer's one word per
   cycle is an open question for the customer, and the planned overlap of
   the drain is a candidate for a later release.
-- The top is not signed off: on the empty-folder build hold at FF and one
-  slew limit at FF miss (Status). The ECO's clock splits are judged on
-  placement estimates and routed afterwards, so the stage-3 ingress tree
-  came out 50 ps later than its hold repair saw; the final stage's clock
-  repeaters (57588bd) and routed hold repair address it, and neither has
-  completed in a flow run.
+- The ECO's clock splits are judged on placement estimates and routed
+  afterwards, so the ingress gated trees came out of routing slow (213.2
+  ps at a tree pin) and their registers late; the final stage mends this
+  after routing (clock repeaters, then a routed hold repair), at the cost
+  of about two hours of incremental routing. Repairing the trees before
+  routing would be the better design and was not done. The worst tree
+  pin at TT after the repeaters is 58.4 ps, 1.6 ps under the own bar
+  (`clkbuf_repeater_10/A`, a net that the repeaters did not touch), and 9
+  tree pins are over 60 ps at SS, where the bar is not applied.
 - The final stage's incremental routes on the whole top take 24 to 27 GB
-  and about 25 minutes a pass, as much as a full route. Every one so far
-  stopped with DRT-1231 at pins of nets it had not touched, twice at the
-  same two scan-enable pins, which also stopped a route of 15 clock nets
-  elsewhere (runs/2026-12-27-top-route-retry.rst, section 3). A second
-  route in the same session does not start clean, so the retry now runs
-  in a new session (178eb52), and later steps take the nets found off from
-  their first attempt (aa9a087); both are tested on stand-ins only. Why
-  the router loses those pins' access was not traced.
+  and about 25 minutes a pass, as much as a full route, and the top's
+  final stage took 12,942 s. Every route of this ECO database that kept
+  the wires of two untouched scan-enable nets stopped with DRT-1231 at
+  their pins, in its second or third pass; a new session with those
+  nets' wires taken off routes clean (178eb52), and later steps take them
+  off from their first attempt (aa9a087), which in the run of e23fc40
+  spared the final repair a failed attempt. The router's pin access run
+  alone gives both pins an access point, so the loss arises in the
+  route's workers; its cause was not traced
+  (runs/2026-12-27-top-final-flow.rst, section 2).
 - The ECO and the final stage's routing steps repeat the legalization
   code (flow/eco.tcl and flow/final_route.tcl); eco.tcl was left as it
   is, since any change to it reruns the top's ECO.
@@ -163,8 +173,9 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   threshold-voltage swaps (246 cells) recovered it without touching a
   wire. That ECO ran at 7 threads, the rest of the flow at the fixed 8.
 - The tree builder's gate trees and register tree keep the builder's own
-  balance, so the top's registers spread over 109.0 ps at SS in the
-  final layout of cfed0cb (125.8 ps on b9a07d5, 113.5 ps on fb8101a), and
+  balance, so the top's registers spread over 108.5 ps at SS in the
+  signed-off layout of e23fc40 (109.0 ps on cfed0cb, 125.8 ps on b9a07d5,
+  113.5 ps on fb8101a), and
   the read-ahead buffer's gated
   leaves rely on the splits for their slew.
 - The IR hot spot at the solver's bank-5 multiplier clock buffers is
