@@ -33,28 +33,25 @@ enable. The top outline is 353.214 x 235.44 um, a die area of 83,161 um2
 (goal at most 83,170), and the slice's 132.3 x 111.24 um (14,717 um2,
 goal at most 14,720).
 
-The figures below come from one build, made from an empty folder, at
-commit e23fc40 (runs/2026-12-27-top-final-flow.rst):
+`make signoff` ran once, uninterrupted, at commit 1e7563d, on a checkout
+with no local change, in the build from an empty folder that made the
+layouts of e23fc40 (runs/2026-12-27-make-signoff.rst): every flow stage
+read up to date (the stamps compare content), `SIGNOFF PASS rs_slice`
+(29 passed) and `SIGNOFF PASS rs_engine` (30 passed, record 22 of 22),
+and every own check passed: both levels' final reports and floorplan
+checks, scan shift at both levels, the reset check, flat timing in both
+modes, the views check and MBIST on the whole engine (6 of 6 cases).
+Exit status 0, 4,391 s.
 
-- `make signoff` at e23fc40 ran the flow (only the final stages' inputs
-  had changed; stamps compare content) and the slice's sign-off:
-  `SIGNOFF PASS rs_slice` with the locked limits compared. Its top
-  sign-off read, at slack and electrical, "nothing fails under the
-  pending row: remove the row", since hold at FF and the FF slew limits
-  were now met; that run was stopped there, the rows were removed
-  (d324c63), and `signoff run signoff/rs_engine.toml --record` on the
-  same build gave `SIGNOFF PASS rs_engine` (29 passed) and wrote the
-  top's first row in runs/signoff.csv.
-- The own checks ran one by one on the same build, each as `make
-  <target>`: the final reports of both levels, scan shift at both levels,
-  the reset check, flat timing, the views check and MBIST on the whole
-  engine. All pass.
-- `signoff run --release` passed at both levels on the same build (the
-  top's after its record was written).
-
-What was not done: `make signoff` has not run uninterrupted at the
-landed commit; its steps ran as listed above on the same build, and a
-full run now would find every flow stage up to date.
+The layouts come from that build at commit e23fc40
+(runs/2026-12-27-top-final-flow.rst): `make signoff` at e23fc40 ran the
+top's new final stage in the flow (12,942 s; only the final stages'
+inputs had changed; stamps compare content); that run was stopped at the
+top's sign-off, which read "nothing fails under the pending row: remove
+the row" at slack and electrical, the rows were removed (d324c63), and
+`signoff run signoff/rs_engine.toml --record` wrote the top's row in
+runs/signoff.csv. `signoff run --release` passed at both levels on the
+same layouts.
 
 Closed:
 
@@ -89,7 +86,6 @@ Closed:
 
 Open:
 
-- One uninterrupted `make signoff` at the landed commit (above).
 - The items under "Open items and known weaknesses" below; none is a
   sign-off miss. `signoff/pending` holds no row.
 
