@@ -373,8 +373,8 @@ cycle more than in its report (908, 332, 32,524 and 844 cycles instead of
 While D1.5 was checked, the growth of ``L`` with a two-stage multiplier
 (spec 3.1) was found to be three cycles rather than two, because the wait
 before the drain grows with the slice's write. That gives ``L`` = 15,
-still within 24. The reference model still uses ``L`` = 11, so its test
-against the bench figure fails and stays listed (section 3).
+still within 24. The reference model uses ``L`` = 12, and its test
+against the bench figure passes.
 
 The stage cycles of D1.4 and D1.5 were read once from a trace of the
 same testbench and RTL, with a probe bound to rs_engine that is not
@@ -415,7 +415,5 @@ committed. The power run, the netlist runs and the mutation check had not
 run then, so the rows that rest on them were open. Section 2 rests on the
 bench of the rs_engine sign-off run on the layout of fb8101a, whose RTL
 and testbench are those of fbd1cdc, and on the reference model's
-self-test (``python3 -m unittest model.test_model``). Of its 24 tests 23
-pass. test_model_latency_matches_bench fails, because the model's
-pipeline latency is 11 against the measured 12, and it stays listed until
-the model is corrected.
+self-test (``python3 -m unittest model.test_model``), whose 24 tests
+pass, test_model_latency_matches_bench among them.

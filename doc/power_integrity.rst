@@ -118,10 +118,15 @@ names them), registers, other logic, SRAMs and slices. The row power
 density of that window is compared with the level's mean, both measured
 over the 1 um squares that hold a cell, filler or tap, so that macros and
 their halos do not dilute it. ``make ir-maps`` (scripts/ir_map.py) draws
-the maps from the same voltage tables. Each pixel shows the worst drop
-among the instances in it, scaled so that red is the worst point of that
-map, so colours do not compare between maps. SRAMs and slices appear as
-the one point that the voltage table gives them.
+the maps from the same voltage tables, at 2 pixels per um with north up.
+Each pixel shows the worst drop among the instances in it, and a pixel
+without an instance is black. The colour runs from blue at 0 mV through
+green and yellow to red at the map's own worst drop. The bar beside each
+map gives that scale in mV and in percent of the 0.7 V supply, with ticks
+at 0, a quarter, half, three quarters and the worst drop. Because each
+map has its own scale, drops on two maps are compared by the bar's
+values, not by colour. SRAMs and slices appear as the one point that the
+voltage table gives them.
 
 4. Worst drop per level and rail
 ================================
@@ -154,10 +159,10 @@ Every figure of the runs of section 3 is within its level's share at
 1.25 x. The smallest margin is the top's VSS, 0.246 percentage points
 under its 2.0% (0.245 on fb8101a, 0.253 on cfed0cb, 0.251 on e23fc40).
 
-The maps of the runs of section 3 follow, each red at its own worst point;
-the top's are those of the run of e23fc40 (the signed-off layout). The
-maps of cfed0cb, which these replace, are in the repository's history at
-commit b983a5e and were not kept under other names. The top's maps of fb8101a,
+The maps of the runs of section 3 follow, each with a scale from 0 to
+its own worst drop. The top's are those of the run of e23fc40 (the
+signed-off layout). The maps of cfed0cb, which these replace, are in
+the repository's history at commit b983a5e and were not kept under other names. The top's maps of fb8101a,
 from before the rebuild, are kept as doc/figures/rs_engine_ir_vdd_fb8101a.png
 and rs_engine_ir_vss_fb8101a.png, and those of b9a07d5 as
 rs_engine_ir_vdd_b9a07d5.png and rs_engine_ir_vss_b9a07d5.png (each drawn
@@ -167,12 +172,12 @@ same instances there (``make ir-report`` on each: clock buffers 31.8% and
 35.1% of the window's power on VDD and VSS, hold buffers 8.0% and 8.4%).
 
 .. figure:: figures/rs_slice_ir_vdd.png
-   :width: 280
+   :width: 420
 
    rs_slice, VDD, layout of 1a184e3: worst 2.85 mV (0.407%).
 
 .. figure:: figures/rs_slice_ir_vss.png
-   :width: 280
+   :width: 420
 
    rs_slice, VSS, layout of 1a184e3: worst 2.99 mV (0.427%).
 

@@ -836,9 +836,10 @@ cycles for 64,640 words, so ``words_per_cycle`` is 0.992 after the first
 stripe. The run also counts the first stripe's matrix load, which comes
 before the first pass, so its three stripes give 0.9924 rather than
 0.9918. The reference model (model/rs_model.py) gives the figures for any
-sequence of loads, solves and passes. Its pipeline latency still stands
-at 11, one cycle below the measured ``L``, so its passes are one cycle
-short (section 14).
+sequence of loads, solves and passes. Its pipeline latency
+(``PIPELINE_LATENCY``) is 12 cycles, equal to the measured ``L``, and
+the model's test ``test_model_latency_matches_bench`` fails when the two
+differ.
 
 12. Sizes and margins
 =====================
@@ -895,10 +896,4 @@ The following items are open.
   (section 3.3).
 * The planned drain overlap (section 3.3) is not built. It is a candidate
   for a later release.
-* The reference model's pipeline latency is 11 cycles against the
-  measured ``L`` of 12 (section 3.4).
 * The pivot broadcast span is to be measured on the routed top.
-* The slice misses setup at SS by 1.3 ps at one bank write-data pin
-  (signoff/pending).
-* The slice budgets of section 10.2 hold in the slice's own sign-off run,
-  and are to be confirmed by flat timing on the routed top.

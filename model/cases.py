@@ -122,16 +122,18 @@ def print_window():
 def print_figures():
     print("Cycle figures (words with no gaps, m_axis_tready high)")
     print("  %-44s %10s %10s %8s" % ("workload", "cycles", "words", "w/cycle"))
+    latency = rs_model.PIPELINE_LATENCY
     workloads = (
-        ("three 504+8 decode stripes, L = 14", rs_model.sustained_decode(3), 14),
-        ("three 504+8 decode stripes, L = 24", rs_model.sustained_decode(3), 24),
-        ("ten back-to-back 10+4 encodes, L = 14", [("load",)] + [("pass", 10, 4, False)] * 10, 14),
-        ("matrix load and a one-tile 4-output pass", [("load",), ("pass", 1, 4, False)], 14),
+        ("three 504+8 decode stripes", rs_model.sustained_decode(3), latency),
+        ("three 504+8 decode stripes", rs_model.sustained_decode(3), rs_model.PIPELINE_LATENCY_LIMIT),
+        ("ten back-to-back 10+4 encodes", [("load",)] + [("pass", 10, 4, False)] * 10, latency),
+        ("matrix load, one-tile 4-output pass", [("load",), ("pass", 1, 4, False)], latency),
     )
-    for text, operations, latency in workloads:
-        figures = rs_model.timeline(operations, latency=latency)
+    for text, operations, pass_latency in workloads:
+        figures = rs_model.timeline(operations, latency=pass_latency)
+        label = "%s, L = %d" % (text, pass_latency)
         print("  %-44s %10d %10d %8.4f"
-              % (text, figures["cycles"], figures["words"], figures["words_per_cycle"]))
+              % (label, figures["cycles"], figures["words"], figures["words_per_cycle"]))
     whole = rs_model.timeline(rs_model.sustained_decode(3))
     first = rs_model.timeline(rs_model.sustained_decode(1))
     steady = whole["words"] - first["words"], whole["cycles"] - first["cycles"]
