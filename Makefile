@@ -63,27 +63,58 @@ script_inputs  = $(shell todo=$(1); found=$$todo; \
 
 # A stage runs again only when the content of its inputs or settings has
 # changed since its last success, whatever the files' dates, so that a
-# restored build folder redoes only what changed.
+# restored build folder redoes only what changed. GNU time writes the
+# stage's wall time and the peak resident memory of its largest process,
+# nested sessions included, to logs/<stage>.time; the command goes to it
+# as a function, so that its quotes and assignments are parsed once.
 #   $(1) level  $(2) stage  $(3) output  $(4) input files  $(5) settings  $(6) command
 define stage
 	@mkdir -p build/$(1)/stamps build/$(1)/logs build/$(1)/reports
 	@hash=$$( { sha256sum $(4); echo '$(5)'; } | sha256sum | cut -c1-64 ); \
 	stamp=build/$(1)/stamps/$(2); \
+	usage=build/$(1)/logs/$(2).time; \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 	  echo "$(1) $(2): up to date"; \
 	else \
-	  rm -f $$stamp; \
+	  rm -f $$stamp $$usage; \
 	  echo "$(1) $(2): running"; \
-	  start=$$(date +%s); \
-	  if ! ( $(6) ) > build/$(1)/logs/$(2).log 2>&1; then \
+	  if [ ! -x /usr/bin/time ]; then \
+	    echo "$(1) $(2): FAILED, /usr/bin/time is missing (package time)"; \
+	    exit 1; \
+	  fi; \
+	  stage_command () { $(6); }; \
+	  if ! /usr/bin/time -f '%e %M' -o $$usage bash -o pipefail -c "$$(declare -f stage_command); stage_command" \
+	         > build/$(1)/logs/$(2).log 2>&1; then \
 	    tail -n 40 build/$(1)/logs/$(2).log; \
 	    echo "$(1) $(2): FAILED, see build/$(1)/logs/$(2).log"; \
 	    exit 1; \
 	  fi; \
 	  echo $$hash > $$stamp; \
-	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  if read seconds peak < <(tail -n 1 $$usage) && [ -n "$$peak" ]; then \
+	    echo "$(1) $(2): done in $$(printf %.0f $$seconds) s, peak $$(( peak / 1024 )) MB"; \
+	  else \
+	    echo "$(1) $(2): done, but $$usage holds no time"; \
+	  fi; \
 	fi
 endef
+
+# The last run of every stage, from the time records above. A failed run
+# keeps its record, with GNU time's exit status on the first line.
+STAGES := 1_synth 2_floorplan 3_pdn 4_place check_floorplan 5_cts 6_route 7_eco 7_final 7_gds abstract views
+.PHONY: stage-times
+stage-times:
+	@printf '%-10s %-16s %10s %10s  %s\n' level stage "wall (s)" "peak (MB)" "last run"; \
+	for level in $(LEVELS); do \
+	  for stage in $(STAGES); do \
+	    usage=build/$$level/logs/$$stage.time; \
+	    if [ -f $$usage ] && read seconds peak < <(tail -n 1 $$usage) && [ -n "$$peak" ]; then \
+	      result=$$(grep -m 1 '^Command' $$usage || echo passed); \
+	      printf '%-10s %-16s %10.0f %10d  %s\n' $$level $$stage $$seconds $$(( peak / 1024 )) "$$result"; \
+	    else \
+	      printf '%-10s %-16s %10s %10s  %s\n' $$level $$stage -- -- "no time record"; \
+	    fi; \
+	  done; \
+	done
 
 OPENROAD = LEVEL=$(1) BUILD=build/$(1) THREADS=$(FLOW_THREADS) \
            openroad -exit -no_splash -threads $(FLOW_THREADS) $(2)

@@ -1,5 +1,5 @@
 # ==========================================================================
-# final_report.tcl -- Vt share, utilization and clock tree of a final layout
+# final_report.tcl -- cells, clock tree and power of a final layout
 # ==========================================================================
 
 # openroad -exit scripts/final_report.tcl with LEVEL, BUILD and MODE set
@@ -66,8 +66,10 @@ set slvt_limit 25.0
 if {[info exists ::env(SLVT_LIMIT)]} {
   set slvt_limit [expr {min($slvt_limit, double($::env(SLVT_LIMIT)))}]
 }
+# The top holds every tree pin to the slew bar at all three corners. The
+# slice is judged at TT, and its SS and FF figures are listed.
 set clock_slew_limit 60.0
-set clock_slew_corner TT
+set clock_slew_corners [dict get {rs_slice {TT} rs_engine {SS TT FF}} $level]
 
 # --------------------------------------------------------------------------
 # Database
@@ -88,6 +90,11 @@ proc is_logic {master} {
     }
   }
   return 0
+}
+
+proc cell_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
 }
 
 # --------------------------------------------------------------------------
@@ -144,6 +151,24 @@ if {$row_area > 0} {
     [expr {100.0 * $logic_area / $row_area}] $logic_area $row_area]
 } else {
   verdict 0 utilization "the database has no rows"
+}
+
+# --------------------------------------------------------------------------
+# Hold cells
+# --------------------------------------------------------------------------
+
+# Every hold repair of the flow (cts, route, eco and final_repair) is
+# repair_timing's, which names its buffers hold<N>. The kit's HB cells are
+# delay cells and are counted here too wherever they are used. Delay
+# buffers on the clock network belong to the tree and are counted there.
+set hold_candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    dict set hold_candidates [$inst getName] [list buffer $master]
+  } elseif {[regexp {^HB\d} [$master getName]]} {
+    dict set hold_candidates [$inst getName] [list delay $master]
+  }
 }
 
 # --------------------------------------------------------------------------
@@ -273,6 +298,7 @@ set latency_table [list [format "      %-10s %-6s %-10s %6s %9s %9s %9s %9s" \
   clock corner sinks count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]]
 set slew_table [list [format "      %-10s %-6s %6s %10s   %s" clock corner pins "worst (ps)" "worst pin"]]
 set worst_table [list [format "      %-10s %-6s %10s   %s" clock corner "slew (ps)" "pin"]]
+set tree_cells {}
 
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -280,13 +306,19 @@ foreach clock [get_clocks *] {
   set tree [clock_network_pins $port]
   set sinks {}
   set macros {}
+  set cells {}
   foreach pin $tree {
-    if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
+    set inst [$block findInst [file dirname $pin]]
+    if {[[$inst getMaster] isBlock]} {
       lappend macros $pin
     } elseif {[dict exists $registers [string map {\\ {}} $pin]]} {
       lappend sinks $pin
     }
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      dict set cells [$inst getName] [$inst getMaster]
+    }
   }
+  dict set tree_cells $name $cells
 
   set walked {}
   foreach pin $tree {
@@ -366,14 +398,14 @@ foreach clock [get_clocks *] {
       $name $corner [llength $tree] $worst $worst_pin]
     if {$unread} {
       verdict 0 clock-slew/$name/$corner "$unread of [llength $tree] clock pins without a slew"
-    } elseif {$corner eq $clock_slew_corner} {
+    } elseif {$corner in $clock_slew_corners} {
       verdict [expr {$over == 0}] clock-slew/$name/$corner \
         [format "worst %.1f ps at %s, %d of %d pins over %.0f ps" \
           $worst $worst_pin $over [llength $tree] $clock_slew_limit]
     } else {
       note clock-slew/$name/$corner \
         [format "worst %.1f ps at %s, %d of %d pins over %.0f ps, judged at %s only" \
-          $worst $worst_pin $over [llength $tree] $clock_slew_limit $clock_slew_corner]
+          $worst $worst_pin $over [llength $tree] $clock_slew_limit [join $clock_slew_corners {, }]]
     }
     foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
       lappend worst_table [format "      %-10s %-6s %10.1f   %s" $name $corner [lindex $item 1] [lindex $item 0]]
@@ -382,4 +414,252 @@ foreach clock [get_clocks *] {
 }
 
 lappend lines "" {*}$latency_table "" {*}$slew_table "" {*}$worst_table
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Sign-off's power run (virus window, TT) writes one row per leaf instance
+# into instances.tsv, in watts. The level total that it states also counts
+# each SRAM at its estimate (macro_mw) and each hardened block at the total
+# of the block's own run, and neither is in the rows, so both are added
+# here and the sum must give the stated total.
+set run   [expr {[info exists ::env(SPEF_DIR)] ? [file dirname $::env(SPEF_DIR)] : "[file dirname $build]/signoff/$level"}]
+set table $run/power/instances.tsv
+set power {}
+
+proc run_figure {report key} {
+  if {![file readable $report]} {
+    error "$report is missing"
+  }
+  set value [exec jq -r .figures.$key $report]
+  if {![string is double -strict $value]} {
+    error "$report states no $key"
+  }
+  return $value
+}
+
+# Rows: exactly six fields, a total equal to the sum of its parts, and one
+# row for each instance of the database. The timer adds the parts in single
+# precision, so the total may differ from their sum by about 1e-7.
+if {![file readable $table]} {
+  verdict 0 power/table "$table is missing"
+} else {
+  set handle [open $table]
+  set text [read $handle]
+  close $handle
+  set rows [split [string trimright $text \n] \n]
+  set bad {}
+  if {[string index $text end] ne "\n"} {
+    lappend bad "line [llength $rows] has no end"
+  }
+  if {[lindex $rows 0] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    lappend bad "line 1 is not the header"
+  }
+  set number 1
+  foreach row [lrange $rows 1 end] {
+    incr number
+    set fields [split $row \t]
+    lassign $fields name cell internal switching leakage total
+    if {[llength $fields] != 6 || [dict exists $power $name]
+        || ![string is double -strict $internal] || ![string is double -strict $switching]
+        || ![string is double -strict $leakage] || ![string is double -strict $total]
+        || abs($internal + $switching + $leakage - $total) > 1e-6 * abs($total) + 1e-18} {
+      lappend bad "line $number"
+      continue
+    }
+    dict set power $name [list $internal $switching $leakage $total]
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $power [string map {\\ {}} [$inst getName]]]} {
+      incr missing
+    }
+  }
+  set extra [expr {[dict size $power] + $missing - [llength [$block getInsts]]}]
+  set unparsed [expr {[llength $bad] ? [join [lrange $bad 0 2] {, }] : "none"}]
+  if {[llength $bad] > 3} {
+    append unparsed " and [expr {[llength $bad] - 3}] more"
+  }
+  verdict [expr {[llength $bad] == 0 && $missing == 0 && $extra == 0}] power/table \
+    [format "%d rows, %d of %d instances without a row, %d rows of no instance, unparsed %s" \
+      [dict size $power] $missing [llength [$block getInsts]] $extra $unparsed]
+  if {[llength $bad] || $missing || $extra} {
+    set power {}
+  }
+}
+
+# Watts of one instance: internal, switching, leakage and total.
+proc instance_power {name} {
+  global power
+  return [dict get $power [string map {\\ {}} $name]]
+}
+
+# SRAM estimates from the level's sign-off configuration and its includes.
+set estimates {}
+set configurations [list signoff/$level.toml]
+while {[llength $configurations]} {
+  set configurations [lassign $configurations configuration]
+  if {![file readable $configuration]} {
+    verdict 0 power/estimates "$configuration is missing"
+    continue
+  }
+  set handle [open $configuration]
+  set text [read $handle]
+  close $handle
+  foreach {match file} [regexp -all -inline -line {^\s*include\s*=\s*"([^"]+)"} $text] {
+    lappend configurations $file
+  }
+  foreach {match macro value} [regexp -all -inline -line {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)\s*$} $text] {
+    dict set estimates $macro $value
+  }
+}
+
+set total_mw ""
+if {[dict size $power]} {
+  set cells_mw      0.0
+  set block_rows_mw 0.0
+  set sram_mw       0.0
+  set blocks_mw     0.0
+  set srams         {}
+  set blocks        {}
+  set failed        0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set watts [lindex [instance_power [$inst getName]] 3]
+    if {![$master isBlock]} {
+      set cells_mw [expr {$cells_mw + 1e3 * $watts}]
+      continue
+    }
+    set block_rows_mw [expr {$block_rows_mw + 1e3 * $watts}]
+    set name [$master getName]
+    if {[dict exists $estimates $name]} {
+      set sram_mw [expr {$sram_mw + [dict get $estimates $name]}]
+      dict incr srams $name
+      continue
+    }
+    if {![dict exists $blocks $name]} {
+      if {[catch {run_figure [file dirname $run]/$name/report.json power_mw} block_mw]} {
+        verdict 0 power/$name "no estimate and no run of its own: $block_mw"
+        set failed 1
+        dict set blocks $name [list 0 0.0]
+      } else {
+        dict set blocks $name [list 0 $block_mw]
+      }
+    }
+    lassign [dict get $blocks $name] count block_mw
+    dict set blocks $name [list [incr count] $block_mw]
+    set blocks_mw [expr {$blocks_mw + $block_mw}]
+  }
+  set sum_mw [expr {$cells_mw + $block_rows_mw + $sram_mw + $blocks_mw}]
+  if {[catch {run_figure $run/report.json power_mw} stated_mw]} {
+    verdict 0 power/total $stated_mw
+  } elseif {!$failed} {
+    set terms {}
+    dict for {name count} $srams {
+      lappend terms [format "%d x %s at %s mW" $count $name [dict get $estimates $name]]
+    }
+    dict for {name entry} $blocks {
+      lassign $entry count block_mw
+      lappend terms [format "%d x %s at %.2f mW" $count $name $block_mw]
+    }
+    verdict [expr {abs($sum_mw - $stated_mw) <= 0.005}] power/total \
+      [format "%.2f mW stated by sign-off, %.2f mW summed (rows %.2f mW%s)" \
+        $stated_mw $sum_mw [expr {$cells_mw + $block_rows_mw}] \
+        [expr {[llength $terms] ? ", [join $terms {, }]" : ""}]]
+    set total_mw $stated_mw
+  }
+}
+
+# --------------------------------------------------------------------------
+# Hold and clock-tree cells
+# --------------------------------------------------------------------------
+
+# Sums of count, area and power over a list of instance names. Power is
+# given only where the table was read and sign-off states a total.
+proc cell_sums {names} {
+  global block power total_mw
+  set area 0.0
+  set watts {0.0 0.0 0.0 0.0}
+  foreach name $names {
+    set area [expr {$area + [cell_area [[$block findInst $name] getMaster]]}]
+    if {$total_mw ne ""} {
+      set watts [lmap sum $watts part [instance_power $name] {expr {$sum + $part}}]
+    }
+  }
+  if {$total_mw eq ""} {
+    return [list [llength $names] $area "--" "--"]
+  }
+  set milliwatts [expr {1e3 * [lindex $watts 3]}]
+  return [list [llength $names] $area [format %.3f $milliwatts] [format %.2f [expr {100.0 * $milliwatts / $total_mw}]]]
+}
+
+set on_tree {}
+dict for {clock cells} $tree_cells {
+  foreach name [dict keys $cells] {
+    dict set on_tree $name $clock
+  }
+}
+set hold_groups {}
+set hold_on_tree 0
+dict for {name entry} $hold_candidates {
+  if {[dict exists $on_tree $name]} {
+    incr hold_on_tree
+    continue
+  }
+  lassign $entry kind master
+  dict lappend hold_groups [list $kind [$master getName]] $name
+}
+
+set hold_table [list [format "      %-10s %-24s %8s %11s %11s %9s" "hold cell" master cells "area (um2)" "power (mW)" "share (%)"]]
+set hold_names {}
+foreach group [lsort -index 1 [dict keys $hold_groups]] {
+  lassign $group kind master
+  set names [dict get $hold_groups $group]
+  lappend hold_names {*}$names
+  lassign [cell_sums $names] count area milliwatts share
+  lappend hold_table [format "      %-10s %-24s %8d %11.1f %11s %9s" \
+    [expr {$kind eq "buffer" ? "hold<N>" : "delay"}] $master $count $area $milliwatts $share]
+}
+lassign [cell_sums $hold_names] count area milliwatts share
+lappend hold_table [format "      %-10s %-24s %8d %11.1f %11s %9s" total "" $count $area $milliwatts $share]
+note hold-cells [format "%d cells (hold<N> buffers and HB delay cells), %.1f um2, %.1f%% of the cell area%s" \
+  $count $area [expr {100.0 * $area / $logic_area}] \
+  [expr {$hold_on_tree ? ", and $hold_on_tree on the clock network, counted there" : ""}]]
+
+set tree_table [list [format "      %-10s %8s %9s %6s %8s %11s %11s %9s" \
+  clock buffers inverters gates cells "area (um2)" "power (mW)" "share (%)"]]
+set tree_names {}
+dict for {clock cells} $tree_cells {
+  set kinds {BUF 0 INV 0 ICG 0}
+  dict for {name master} $cells {
+    regexp {^(BUF|INV|ICG)} [string map {CKINV INV} [$master getName]] -> kind
+    dict incr kinds $kind
+  }
+  lappend tree_names {*}[dict keys $cells]
+  lassign [cell_sums [dict keys $cells]] count area milliwatts share
+  lappend tree_table [format "      %-10s %8d %9d %6d %8d %11.1f %11s %9s" \
+    $clock {*}[dict values $kinds] $count $area $milliwatts $share]
+  note clock-cells/$clock [format "%d buffers, %d inverters and %d clock gates, %.1f um2, %s mW (%s%% of the level)" \
+    {*}[dict values $kinds] $area $milliwatts $share]
+}
+lassign [cell_sums [lsort -unique $tree_names]] count area milliwatts share
+lappend tree_table [format "      %-10s %8s %9s %6s %8d %11.1f %11s %9s" total "" "" "" $count $area $milliwatts $share]
+
+if {$total_mw ne ""} {
+  set power_table [list [format "      %-40s %11s %9s" "power, TT, virus window" "mW" "share (%)"]]
+  foreach {item value} [list "standard cells (rows)" $cells_mw "macro and block rows" $block_rows_mw \
+                             "SRAM estimates" $sram_mw "hardened blocks, own runs" $blocks_mw \
+                             "level total" $total_mw "clock network (tree cells)" $milliwatts] {
+    lappend power_table [format "      %-40s %11.3f %9.2f" $item $value [expr {100.0 * $value / $total_mw}]]
+  }
+  if {![catch {run_figure $run/report.json clock_power_mw} group_mw]} {
+    lappend power_table [format "      %-40s %11.3f %9.2f" "sign-off's clock group (clock_power_mw)" \
+      $group_mw [expr {100.0 * $group_mw / $total_mw}]]
+  }
+  note clock-power [format "%s mW in %d tree cells, %s%% of the level's %.2f mW, %.1f%% of its standard cells' %.2f mW" \
+    $milliwatts $count $share $total_mw [expr {100.0 * $milliwatts / $cells_mw}] $cells_mw]
+  lappend lines "" {*}$power_table
+}
+lappend lines "" {*}$hold_table "" {*}$tree_table
 finish

@@ -53,6 +53,19 @@ the row" at slack and electrical, the rows were removed (d324c63), and
 runs/signoff.csv. `signoff run --release` passed at both levels on the
 same layouts.
 
+**Release 1.1** (in progress) rebuilds the top's clock tree and hold
+repair on the frozen RTL. Until it is signed off, release 1.0 above is
+the signed-off state. Landed so far: the IR maps carry a scale in mV and
+in percent of the supply; the reference model's figures use its pipeline
+latency of 12; the final report counts hold cells, clock-tree cells and
+the clock network's share of sign-off's power, and applies the 60 ps
+tree-pin bar to the top at SS, TT and FF; the stage runner keeps each
+stage's wall time and peak memory (`make stage-times`). The 1.0 figures
+that 1.1 is compared against are in runs/2026-12-28-release-1.0-baseline.rst.
+Under the new bar the 1.0 top misses at SS (9 tree pins over 60 ps,
+worst 63.9 ps), so `make signoff` on the 1.0 layout now fails at
+`report-rs_engine`; the item stands in `signoff/pending`.
+
 Closed:
 
 - Both levels signed off (above). Top: setup +24.7 ps at SS, hold +30.6
@@ -87,7 +100,8 @@ Closed:
 Open:
 
 - The items under "Open items and known weaknesses" below; none is a
-  sign-off miss. `signoff/pending` holds no row.
+  sign-off miss. `signoff/pending` holds one row, the top's tree-pin slew
+  at SS under the final report's new bar.
 
 The static IR drop of the sign-off runs is recorded in
 doc/power_integrity.rst, with the maps doc/figures/<level>_ir_<rail>.png
