@@ -116,8 +116,9 @@ stage-times:
 	  done; \
 	done
 
-OPENROAD = LEVEL=$(1) BUILD=build/$(1) THREADS=$(FLOW_THREADS) \
-           openroad -exit -no_splash -threads $(FLOW_THREADS) $(2)
+# A third argument sets a stage's own thread count.
+OPENROAD = LEVEL=$(1) BUILD=build/$(1) THREADS=$(or $(3),$(FLOW_THREADS)) \
+           openroad -exit -no_splash -threads $(or $(3),$(FLOW_THREADS)) $(2)
 
 # --------------------------------------------------------------------------
 # Liberty copies
@@ -151,6 +152,11 @@ ECO_SETUP_MARGIN_rs_slice  := 40
 ECO_SETUP_MARGIN_rs_engine := 40
 ECO_SLEW_MARGIN_rs_slice   := 20
 ECO_SLEW_MARGIN_rs_engine  := 20
+
+# The top's detailed routes run at 12 threads: its first route took 8,610 s
+# at 8 and peaked at 26.4 GB, and nothing runs beside it.
+ROUTE_THREADS_rs_slice  := $(FLOW_THREADS)
+ROUTE_THREADS_rs_engine := 12
 
 define level_rules
 LIBS_$(1) := $(foreach lib,$(KIT_LIBS),$(call lib_copy,$(1),$(lib)))
@@ -199,15 +205,15 @@ $(1)-cts: $(1)-place
 
 $(1)-route: $(1)-cts
 	$$(call stage,$(1),6_route,build/$(1)/6_route.odb,\
-	  build/$(1)/5_cts.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/route.tcl) $$(ABSTRACT_FILES_$(1)),,\
-	  $$(call OPENROAD,$(1),flow/route.tcl))
+	  build/$(1)/5_cts.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/route.tcl) $$(ABSTRACT_FILES_$(1)),threads=$$(ROUTE_THREADS_$(1)),\
+	  $$(call OPENROAD,$(1),flow/route.tcl,$$(ROUTE_THREADS_$(1))))
 
 # Repair on extracted parasitics, as an ECO on the routed database.
 .PHONY: $(1)-eco $(1)-final $(1)-gds
 $(1)-eco: $(1)-route
 	$$(call stage,$(1),7_eco,build/$(1)/7_eco.odb,\
-	  build/$(1)/6_route.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/eco.tcl) $$(ABSTRACT_FILES_$(1)),ECO_REPAIR=$$(ECO_REPAIR_$(1)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN_$(1)),\
-	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN_$(1)) $$(call OPENROAD,$(1),flow/eco.tcl))
+	  build/$(1)/6_route.odb $$(FLOW_SDC_$(1)) $$(call script_inputs,flow/eco.tcl) $$(ABSTRACT_FILES_$(1)),ECO_REPAIR=$$(ECO_REPAIR_$(1)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN_$(1)) threads=$$(ROUTE_THREADS_$(1)),\
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN_$(1)) $$(call OPENROAD,$(1),flow/eco.tcl,$$(ROUTE_THREADS_$(1))))
 
 $(1)-final: $(1)-eco
 	$$(call stage,$(1),7_final,build/$(1)/7_final.odb,\

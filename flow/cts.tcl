@@ -4,7 +4,28 @@
 
 source flow/common.tcl
 source flow/cts_reports.tcl
-load_design $build/4_place.odb
+# The top goes on in new sessions: after the tree is built, and again after
+# the repeaters and splits, because the timer of the session that made
+# them read the ingress trees' middle nets at 45 ps, where a new session on
+# the same database reads 88 ps. The names that the later steps need, and
+# the clock buffers padded over the solver (cts_rs_engine.tcl), are passed
+# on in a file beside the database.
+proc cts_next_session {odb phase} {
+  global build banks bank_buffers slice_buffers tree_loads clock_cells
+  write_db $build/$odb
+  set handle [open $build/5_cts_names.tcl w]
+  puts $handle [list set bank_names [lmap entry $banks {list [[lindex $entry 0] getName] [lindex $entry 1]}]]
+  foreach name {bank_buffers slice_buffers tree_loads clock_cells} {
+    puts $handle [list set $name [set $name]]
+  }
+  close $handle
+  set ::env(CTS_PHASE) $phase
+  exec openroad -exit -no_splash -threads $::env(THREADS) flow/cts.tcl >@ stdout 2>@ stderr
+  exit
+}
+
+set phase [expr {[info exists ::env(CTS_PHASE)] ? $::env(CTS_PHASE) : "tree"}]
+load_design $build/[dict get {tree 4_place.odb wires 5_cts_tree.odb finish 5_cts_wires.odb} $phase]
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 
@@ -14,254 +35,51 @@ set reports $build/reports
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 
-# --------------------------------------------------------------------------
-# Banks off the tree
-# --------------------------------------------------------------------------
-
-# The tree builder puts the banks on a macro tree of their own, clocked well
-# ahead of the flops. Their clock pins are taken off the net here and hung
-# on the register tree once it is built.
-set banks  {}
-set slices {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
+if {$phase eq "tree"} {
+  source flow/cts_tree.tcl
+  if {$level eq "rs_engine"} {
+    cts_next_session 5_cts_tree.odb wires
   }
-  if {[string match fakeram* [$master getName]]} {
-    set pin [$inst findITerm clk]
-    lappend banks [list $inst [[$pin getNet] getName]]
-  } else {
-    set pin [$inst findITerm core_clk]
-    lappend slices [list $inst [$pin getNet]]
-  }
-  $pin disconnect
-}
-
-# --------------------------------------------------------------------------
-# Clock gates of register arrays
-# --------------------------------------------------------------------------
-
-# The entries of a register array are placed bit by bit, so the gates of
-# all entries drive sinks with one bounding box, and the tree builder moves
-# every gate and the root of its tree to that box's centre. On the top, the
-# 40 gates of the read-ahead buffer and their roots stood at 93% density in
-# an 8 um window, and the detailed router spent its last passes there on
-# one worker. The gates of each array of eight or more get places on a grid
-# over the middle half of their registers' area, taken up after the tree.
-set gate_places {}
-if {$level eq "rs_engine"} {
-  set arrays {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      dict lappend arrays [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[]}] $inst
-    }
-  }
-  dict for {array gates} $arrays {
-    set count [llength $gates]
-    if {$count < 8} {
-      continue
-    }
-    set x_min inf
-    set y_min inf
-    set x_max -inf
-    set y_max -inf
-    foreach gate $gates {
-      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [[$iterm getInst] getLocation] x y
-          set x_min [expr {min($x_min, $x)}]
-          set y_min [expr {min($y_min, $y)}]
-          set x_max [expr {max($x_max, $x)}]
-          set y_max [expr {max($y_max, $y)}]
-        }
-      }
-    }
-    set columns [expr {int(ceil(sqrt($count)))}]
-    set rows    [expr {int(ceil(double($count) / $columns))}]
-    set by_name {}
-    foreach gate $gates {
-      dict set by_name [$gate getName] $gate
-    }
-    set index 0
-    foreach name [lsort -dictionary [dict keys $by_name]] {
-      set column [expr {$index % $columns}]
-      set row    [expr {$index / $columns}]
-      set x [expr {round($x_min + ($x_max - $x_min) * (0.25 + 0.5 * ($column + 0.5) / $columns))}]
-      set y [expr {round($y_min + ($y_max - $y_min) * (0.25 + 0.5 * ($row + 0.5) / $rows))}]
-      dict set gate_places $name [list $x $y]
-      incr index
-    }
-    utl::info FLW 311 [format "%d clock gates of %s to spread over %.1f x %.1f um." $count $array \
-      [microns [expr {($x_max - $x_min) / 2}]] [microns [expr {($y_max - $y_min) / 2}]]]
+} else {
+  source $build/5_cts_names.tcl
+  set banks [lmap entry $bank_names {list [$block findInst [lindex $entry 0]] [lindex $entry 1]}]
+  if {[llength $clock_cells] > 0} {
+    set_placement_padding -instances [get_cells $clock_cells] -left 18 -right 18
   }
 }
-
-# --------------------------------------------------------------------------
-# Clock tree
-# --------------------------------------------------------------------------
-
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-
-clock_tree_synthesis \
-  -root_buf                     BUFx12_ASAP7_75t_L \
-  -buf_list                     $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size         16 \
-  -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
-
-# Each gate moves to its place, and the inner buffers of its tree move with
-# it by the same distance. The leaf buffers stay by their registers.
-dict for {name place} $gate_places {
-  set gate [$block findInst $name]
-  lassign [$gate getLocation] gate_x gate_y
-  lassign $place x y
-  set dx [expr {$x - $gate_x}]
-  set dy [expr {$y - $gate_y}]
-  $gate setLocation $x $y
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      set inner  1
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
-          set inner 0
-        }
-      }
-      if {$inner} {
-        lassign [$inst getLocation] buffer_x buffer_y
-        $inst setLocation [expr {$buffer_x + $dx}] [expr {$buffer_y + $dy}]
-        lappend nets $output
-      }
-    }
-  }
-}
-if {[dict size $gate_places] > 0} {
-  detailed_placement
-}
-
-# --------------------------------------------------------------------------
-# Banks on the register tree
-# --------------------------------------------------------------------------
-
-# Leaf buffers that drive flops and trace back to the bank's own clock net
-# through buffers only, so that gated branches are left out.
-proc leaf_buffers {root} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set trace  [[$buffer findITerm A] getNet]
-    while {$trace ne "NULL" && [$trace getName] ne $root} {
-      set upper [$trace getFirstOutput]
-      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
-        set trace NULL
-        break
-      }
-      set trace [[[$upper getInst] findITerm A] getNet]
-    }
-    if {$trace ne "NULL"} {
-      dict set leaves [$net getName] $buffer
-    }
-  }
-  return [dict values $leaves]
-}
-
-# Each bank gets a buffer of its own beside its clock pin, a sibling of the
-# nearest leaf buffer, so that it is clocked with the flops around it.
-set bank_buffers {}
-foreach entry $banks {
-  lassign $entry inst root
-  set pin    [$inst findITerm clk]
-  set box    [$pin getBBox]
-  set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set nearest  ""
-  set distance inf
-  foreach buffer [leaf_buffers $root] {
-    lassign [$buffer getLocation] x y
-    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$gap < $distance} {
-      set distance $gap
-      set nearest  $buffer
-    }
-  }
-  if {$nearest eq ""} {
-    utl::error FLW 301 "No leaf buffer of $root found for [$inst getName]."
-  }
-
-  set name   "[$inst getName]_clkbuf"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # Outside the bank and its halo, on the pin's side.
-  set macro_box [$inst getBBox]
-  set side [expr {2 * $pin_x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
-  set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
-  $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3.0]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend bank_buffers [list [$inst getName] [$nearest getName] [microns $distance]]
-}
-
-# --------------------------------------------------------------------------
-# Level's own distribution
-# --------------------------------------------------------------------------
-
-# The top's trunk, slice branches and placement rules are kept in files of
-# the level's own, named in the Makefile among the top's tree-stage inputs,
-# so that a change to them leaves the slice's stamps as they are.
-if {[file exists flow/cts_${level}.tcl]} {
-  source flow/cts_${level}.tcl
-}
-
-detailed_placement
 
 # --------------------------------------------------------------------------
 # Propagated clocks and port budgets
 # --------------------------------------------------------------------------
 
-# The SDC measures the tree for its port budgets once the flag is set.
-# Parasitics are estimated again after it, since it sets the output loads.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-
-estimate_parasitics -placement
-timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
+# The SDC measures the tree for its port budgets once the flag is set, and
+# can be read that way once a session, since the budgets refer to a clock
+# pin. Parasitics are estimated again after it, since it sets the output
+# loads. The top's last session reads it after the balance below.
+proc read_port_budgets {} {
+  global sdc_file
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+}
+if {$phase eq "tree"} {
+  read_port_budgets
+  timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Long clock wires
 # --------------------------------------------------------------------------
 
 # Up to three rounds, since a net's new repeaters can lengthen its parent's
-# wire. Slew at SS is held to 50 ps here, below the 60 ps at TT that the
-# registers' clock pins must meet after routing.
-if {$level eq "rs_engine"} {
+# wire. A repeater adds a stage, so it is kept for wires over 75 um, and
+# shorter slow nets are sized up and split below, which keeps their depth.
+if {$level eq "rs_engine" && $phase eq "wires"} {
   source flow/cts_repeaters.tcl
   for {set round 0} {$round < 3} {incr round} {
     if {[repeat_clock_wires core_clk BUFx12_ASAP7_75t_L 50.0 75.0 25.0] == 0} {
@@ -278,20 +96,79 @@ if {$level eq "rs_engine"} {
 # Slow clock nets
 # --------------------------------------------------------------------------
 
-# Nets within the repeaters' reach whose slew still exceeds 60 ps at SS
-# get a second driver, which can move the slow wire up to the parent net,
-# so up to four rounds. The bar after routing is 60 ps at TT.
+# Nets within the repeaters' reach whose slew still exceeds 45 ps at SS
+# are sized up and get a second driver, which can move the slow wire up to
+# the parent net, so up to six rounds. On the routed top of release 1.0 the extracted slew
+# at SS of a clock pin 40 to 60 um from its driver averaged 56 ps, against
+# 53 ps estimated from placement, and a few nets in the ingress came out
+# 20 to 60 ps slower, while every tree pin must stay within 60 ps at SS
+# after routing.
+#
+# A split makes its parent net longer, and the session that made it does
+# not read the parent's new slew (see the sessions above), so each round
+# runs in a session of its own, up to six, until one finds no slow net.
+# Only the first round splits: splits in later rounds went on up the
+# ingress trees, whose nets span the spine, and made their registers
+# 100 ps later than the rest. Later rounds size drivers up.
 if {$level eq "rs_engine"} {
+  source flow/cts_repeaters.tcl
   source flow/cts_clock_slew.tcl
-  for {set round 0} {$round < 4} {incr round} {
-    if {[llength [split_slow_clock_nets core_clk 60.0 [expr {100 * $round}]]] == 0} {
-      break
-    }
+  set round [expr {[info exists ::env(CTS_ROUND)] ? $::env(CTS_ROUND) : 0}]
+  set resized [size_slow_clock_drivers core_clk 45.0 {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+  estimate_parasitics -placement
+  set split {}
+  if {$round == 0} {
+    set split [split_slow_clock_nets core_clk 45.0 0]
+  }
+  utl::info FLW 343 [format "Slow clock nets, round %d: %d drivers sized up, %d nets split." \
+    $round $resized [llength $split]]
+  if {$phase eq "wires" || (($resized > 0 || [llength $split] > 0) && $round < 5)} {
+    detailed_placement
+    set ::env(CTS_ROUND) [incr round]
+    cts_next_session 5_cts_wires.odb finish
+  }
+  if {$resized > 0 || [llength $split] > 0} {
     detailed_placement
     estimate_parasitics -placement
   }
-  clock_slew_report $reports/5_cts_slew_split.rpt core_clk 60.0 \
+  clock_slew_report $reports/5_cts_slew_split.rpt core_clk 45.0 \
     "Clock network slew after the splits, worst of the loaded corners"
+}
+
+# --------------------------------------------------------------------------
+# Register arrivals
+# --------------------------------------------------------------------------
+
+# The registers' arrivals at SS are brought into a 36 ps window below the
+# latest one by delay stages on the early subtrees (flow/cts_balance.tcl).
+#
+# The registers that capture the stream inputs count 33 ps late in the
+# balance, so that the window's middle comes about 15 ps after them. The
+# inputs' minimum delay of 0 ps refers to the clock's mean arrival, and a
+# port path gets no credit for the clock path that it shares with the
+# reference register, so at FF it loses about 28 ps to the 5% derate on a
+# 280 ps latency, on top of 8 ps of uncertainty and 6 ps of hold time,
+# against 12 ps of data path. These registers also launch into the next
+# ingress stage, whose hold is short by as much as they are early, and the
+# registers' spread must stay within 60 ps at SS, so the offset is half of
+# what the inputs alone would take: 30 ps took the stage's hold buffers
+# from 4,438 to 4,173 but the spread from 57 to 71 ps. The setup budget
+# of 330 ps leaves these registers over 500 ps of slack. Sign-off allows a
+# port register 46.85 ps (5% of the period) from the mean.
+if {$level eq "rs_engine"} {
+  source flow/cts_balance.tcl
+  set root_net [[[$block findInst clock_root] findITerm Y] getNet]
+  foreach name [capture_registers s_axis_t*] {
+    dict set balance_offsets $name 33.0
+  }
+  utl::info FLW 354 "[dict size $balance_offsets] stream capture registers 15 ps ahead of the window's middle."
+  set skip {^(slice_clock_\w+|u_slice\d_clkbuf)$}
+  balance_clock_tree $root_net ss 36.0 0.0 18.0 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L $skip 5
+  detailed_placement
+  read_port_budgets
+  timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"
+  clock_slew_report $reports/5_cts_slew_balanced.rpt core_clk 45.0 \
+    "Clock network slew after the balance, worst of the loaded corners"
 }
 
 # --------------------------------------------------------------------------
@@ -331,11 +208,17 @@ if {$level eq "rs_engine"} {
 # Timing repair
 # --------------------------------------------------------------------------
 
+
 # Both corners are loaded for hold. The bank inputs need about 50 ps of hold
-# each, so the buffer budget is raised above the default. The margins cover
-# the 25 to 30 ps that setup and the 10 ps that hold lose at global route.
+# each, so the buffer budget is raised above the default. The setup margin
+# covers the 25 to 30 ps that setup loses at global route. On the routed
+# top of release 1.0, register arrivals moved by -11 to +9 ps (5th to 95th
+# percentile) from placement estimates to extraction, and neighbouring
+# registers move together, so the top's balanced tree keeps a hold margin
+# of 5 ps. The slice keeps the 15 ps with which it was signed off.
+set hold_margin [dict get {rs_slice 15 rs_engine 5} $level]
 repair_timing -setup -repair_tns 100 -setup_margin 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
 detailed_placement
 optimize_mirroring
@@ -366,10 +249,11 @@ report_clock_skew -hold -digits 1 >> $clock_report
 report_clock_latency -digits 1 >> $clock_report
 
 # Register arrivals come from the same measurement that sets the port
-# budgets. Banks are listed against the registers' mean.
+# budgets, without the banks and slices. Banks are listed against the
+# registers' mean.
 set summary [open $reports/5_cts_latency.rpt w]
 puts $summary [format "%-8s %8s %8s %8s %8s" corner "min" "mean" "max" "spread"]
-set arrivals [dict get [::clock_arrival::latencies] core_clk]
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set means {}
 foreach corner [sta::scenes] {
   set times {}

@@ -124,3 +124,28 @@ proc split_slow_clock_nets {port limit first_index} {
   }
   return [lsort -unique $changed]
 }
+
+# Drivers of slow clock nets move up the given sizes, in order, while the
+# net's slowest load exceeds the limit. A larger buffer adds no stage and
+# no wire. Returns the number of resized drivers.
+proc size_slow_clock_drivers {port limit sizes} {
+  set resized 0
+  foreach net [lrange [clock_nets $port] 1 end] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      continue
+    }
+    set slews [clock_load_slews $net]
+    if {[dict size $slews] == 0 || [tcl::mathfunc::max {*}[dict values $slews]] <= $limit} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+    incr resized
+  }
+  return $resized
+}

@@ -8,19 +8,7 @@
 # tap, and one beside each slice pin. The tree builder's trees hang on the
 # root and the tap. The delay between the registers and the slices is set
 # after the tree is timed (cts_rs_engine_balance.tcl).
-proc place_beside {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-proc clock_buffer {name master input} {
-  set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
+source flow/cts_balance.tcl
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -47,10 +47,12 @@ timing_summary $reports/6_route_grt_timing.rpt "After global route, before repai
 
 # Extracted wires into the bank pins came out 35 ps slower than their
 # global-route estimate on the first routed slice, so setup is repaired
-# here with that margin whatever the slack.
+# here with that margin whatever the slack. Hold keeps the tree stage's
+# margin of 5 ps at the top, whose tree is balanced at that stage.
+set hold_margin [dict get {rs_slice 10 rs_engine 5} $level]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 35
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 global_connect

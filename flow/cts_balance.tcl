@@ -1,0 +1,272 @@
+# ==========================================================================
+# cts_balance.tcl -- register arrivals evened out by delay stages
+# ==========================================================================
+
+# The tree builder balances its trees on its own delay model, and the
+# trunk, the repeaters and the splits change them after it. Here the
+# registers are brought into a window below the latest one on the timer's
+# arrivals: from the root down, each subtree or register group below a net
+# takes as many delay stages at its input as bring its earliest register
+# towards the window without taking its latest past it, so that one chain
+# high in the tree serves many registers.
+
+# A placed cell, and a clock buffer on its own new net.
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc clock_buffer {name master input} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Register clock pins with their arrival at the corner, in ps.
+proc balance_arrival {iterm corner} {
+  set pin    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set times  [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+proc balance_is_register {iterm} {
+  return [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc balance_is_clock_cell {iterm} {
+  return [regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# Items below a net: each clock cell on it with its subtree, and the
+# registers on it as one group, as {iterms low high children} with the
+# lowest and highest register arrival below the item. A register named in
+# ::balance_offsets counts that many ps later, so that the others are
+# brought that much later than it.
+proc balance_items {net corner skip} {
+  set items  {}
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[balance_is_register $iterm]} {
+      set offset 0.0
+      if {[dict exists $::balance_offsets [$inst getName]]} {
+        set offset [dict get $::balance_offsets [$inst getName]]
+      }
+      lappend direct [list $iterm [expr {[balance_arrival $iterm $corner] + $offset}]]
+      continue
+    }
+    if {![balance_is_clock_cell $iterm] || [regexp $skip [$inst getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set children [balance_items [$pin getNet] $corner $skip]
+        if {[llength $children] > 0} {
+          set lows  [lmap child $children {lindex $child 1}]
+          set highs [lmap child $children {lindex $child 2}]
+          lappend items [list [list $iterm] [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $children]
+        }
+      }
+    }
+  }
+  if {[llength $direct] > 0} {
+    set times [lmap entry $direct {lindex $entry 1}]
+    lappend items [list [lmap entry $direct {lindex $entry 0}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] {}]
+  }
+  return $items
+}
+
+# From the top down, each item takes as many whole stages as bring its
+# earliest register towards the window's low edge without taking its
+# latest past the high edge. Plans go to ::balance_plan as {iterms stages}.
+proc balance_assign {items shift low_edge high_edge stage_delay} {
+  foreach item $items {
+    lassign $item iterms low high children
+    set need [expr {$low_edge - ($low + $shift)}]
+    set room [expr {$high_edge - ($high + $shift)}]
+    set stages 0
+    if {$need > 0 && $room > 0} {
+      set stages [expr {min(int(($need + $stage_delay / 2.0) / $stage_delay),
+                            int($room / (1.5 * $stage_delay)))}]
+    }
+    if {$stages > 0} {
+      lappend ::balance_plan [list $iterms $stages]
+    }
+    if {[llength $children] > 0} {
+      balance_assign $children [expr {$shift + $stages * $stage_delay}] $low_edge $high_edge $stage_delay
+    }
+  }
+}
+
+# Register arrivals at the corner, sorted, and the window's high edge.
+proc balance_window {net corner skip late_share} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set items [balance_items $net $corner $skip]
+  set times {}
+  balance_times $items times
+  set times [lsort -real $times]
+  set high_edge [lindex $times [expr {int((1.0 - $late_share) * ([llength $times] - 1))}]]
+  return [list $items $times $high_edge]
+}
+
+# A chain of stages between the iterms' net and the iterms, beside the
+# first iterm's cell. The last stage is of group_master where it drives a
+# register group or a buffer of BUFx12 or more, which a small stage would
+# drive with a slow edge.
+proc balance_insert {iterms stages master group_master} {
+  set block [ord::get_db_block]
+  set first [lindex $iterms 0]
+  set input [$first getNet]
+  set load  [[[$first getInst] getMaster] getName]
+  set strong [expr {[llength $iterms] > 1 || [regexp {^BUFx(12|16|24)} $load]}]
+  lassign [[$first getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name   "clock_balance_[incr ::balance_index]"
+    set cell   [expr {$strong && $stage == $stages - 1 ? $group_master : $master}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 0.27] * ($stage + 1)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# A delay stage of this balance whose subtree now reaches past the
+# window's high edge by more than the tolerance is taken out again: its
+# loads move to its input net. One stage a chain a pass, from the top
+# down. Returns the number of stages taken out.
+proc balance_trim {items high_edge tolerance} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach item $items {
+    lassign $item iterms low high children
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $children] > 0 && [string match clock_balance_* [$inst getName]] &&
+        $high > $high_edge + $tolerance} {
+      set input  [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr trimmed
+      continue
+    }
+    if {[llength $children] > 0} {
+      incr trimmed [balance_trim $children $high_edge $tolerance]
+    }
+  }
+  return $trimmed
+}
+
+# Passes of plan and insertion from the net down, timed between passes.
+# The window's high edge is the given share of registers' arrival from the
+# top in the first pass, and stays there, so that a stage that comes out
+# slower than planned does not move the window. Returns the number of
+# stages inserted.
+proc balance_clock_tree {net corner width late_share stage_delay master group_master skip passes} {
+  set inserted 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [balance_window $net $corner $skip $late_share] items times edge
+    if {$pass == 0} {
+      set high_edge $edge
+    } else {
+      set trimmed [balance_trim $items $high_edge [expr {$stage_delay / 3.0}]]
+      if {$trimmed > 0} {
+        utl::info FLW 357 "Balance pass $pass: $trimmed delay stages past the window's edge taken out."
+        incr inserted -$trimmed
+        lassign [balance_window $net $corner $skip $late_share] items times edge
+      }
+    }
+    set low_edge [expr {$high_edge - $width}]
+    set ::balance_plan {}
+    balance_assign $items 0.0 $low_edge $high_edge $stage_delay
+    set stages 0
+    foreach plan $::balance_plan {
+      incr stages [lindex $plan 1]
+    }
+    utl::info FLW 351 [format "Balance pass %d: registers %.1f to %.1f ps at %s, window %.1f to %.1f ps, %d stages at %d points." \
+      $pass [lindex $times 0] [lindex $times end] $corner $low_edge $high_edge $stages [llength $::balance_plan]]
+    if {$stages == 0} {
+      break
+    }
+    foreach plan $::balance_plan {
+      balance_insert {*}$plan $master $group_master
+    }
+    incr inserted $stages
+  }
+  return $inserted
+}
+
+# Register arrivals below the items, with their offsets.
+proc balance_times {items name} {
+  upvar $name times
+  foreach item $items {
+    lassign $item iterms low high children
+    if {[llength $children] > 0} {
+      balance_times $children times
+    } else {
+      lappend times $low $high
+    }
+  }
+}
+
+# Registers that capture the given input ports: the ports' nets are
+# followed through up to three cells of logic to register data pins.
+proc capture_registers {pattern} {
+  set block [ord::get_db_block]
+  set registers {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+        } elseif {![regexp {^(ICG|TIE)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $registers]
+}
+
+::set balance_offsets {}
