@@ -452,17 +452,23 @@ LVT buffers (BUFx4, BUFx8 and BUFx12) in clusters of up to 16 sinks within
   built, and each bank then gets a buffer of its own beside its pin, fed
   from the same net as the nearest leaf buffer of the ungated register
   tree, so that the banks are clocked with the flip-flops around them.
-* In the top, core_clk enters on the north edge. The tree builder builds
-  the register tree of the top, with the clock gates (rs_clock_gate) on
-  its macro tree. The eight matrix banks are hung on the register tree in
-  the same way as the slice banks.
-* The slices take their clock from a trunk of their own: a buffer under
-  the clock port, one buffer in the spine for each row of slice clock
-  pins, and a buffer beside each slice clock pin. The trunk is lengthened
-  by delay buffers until the slice registers see the top registers' mean
-  arrival at SS, counting the slice's own insertion delay. With the slice
-  at 256 ps, the target at the slice pins is 177 ps and the built trunk
-  gives 195 ps, so no delay buffer is needed.
+* In the top, core_clk enters on the north edge. A root buffer beside the
+  port drives a trunk down the spine to a tap between the four slice
+  clock pins. The tree builder builds the register tree of the top, with
+  the clock gates (rs_clock_gate) on its macro tree, and its two trees
+  hang on the root and the tap. The eight matrix banks are hung on the
+  register tree in the same way as the slice banks.
+* The tree is then balanced on the timer's arrivals at SS. Wires over
+  75 um get repeaters, slow nets are split once and then sized up until
+  no clock pin is over 45 ps at SS on placement parasitics, and delay
+  stages bring every register into a 36 ps window below the latest. The
+  registers that capture the stream inputs are placed about 15 ps ahead
+  of the window's middle, for the inputs' hold (section 10.1).
+* The slices take their clock from the tap through an H of equal
+  branches: one buffer for each side of the spine and one beside each
+  slice clock pin. Delay buffers go ahead of the branches, or of the tree
+  builder's trees, until the slice registers see the top registers' mean
+  arrival at SS, counting the slice's own insertion delay.
 * apb_pclk has its own tree over the host port at the north end of the
   spine.
 * Once the tree is built, each scan chain keeps its flip-flops and its
@@ -471,19 +477,17 @@ LVT buffers (BUFx4, BUFx8 and BUFx12) in clusters of up to 16 sinks within
   capture (section 7.1).
 
 The built trees are given in the following table, at SS with placement
-parasitics after the tree stage (commit 6443100 for the top).
+parasitics after the tree stage (commit 6443100 for the slice, and the
+tree of 1e9dd74's flow on release 1.0's placement for the top,
+runs/2026-12-28-top-tree-balance.rst).
 
 =============================  ================  ================
 Item                           rs_slice          rs_engine
 =============================  ================  ================
-register arrival, mean         256 ps            431 ps
-register arrival, spread       52 ps             339 ps
-slice pin arrival              --                195 ps
-clock buffers                  213               1,444
+register arrival, mean         256 ps            473 ps
+register arrival, spread       52 ps             57 ps
+slice pin arrival              --                264 ps
 =============================  ================  ================
-
-The top's spread comes from the clock gates' branches, which the tree
-builder balances only coarsely. It costs hold buffers, not timing.
 
 If the constraints limit the slew on clock paths, the slew is measured on
 the final layout at every clock-tree pin in each corner and mode, and the
@@ -774,6 +778,15 @@ The time left in the block is the period less the external delay and the
 its clock-to-output or setup time, and the wire to the pin. core_rst_n
 and apb_presetn, which pass through reset synchronizers, are constrained
 at half the period of their clock.
+
+The minimum input and output delays are 0 ps, from the clock's mean
+arrival at the registers. A stream input reaches its two capture
+registers through its input buffer, about 12 ps at FF, and as a port path
+gets no credit for the clock path that it shares with the reference
+register, so the 5% derate on the clock latency counts in full. The
+capture registers are therefore clocked about 15 ps ahead of the other
+registers (section 5.3), which keeps them within sign-off's 46.85 ps (5%
+of the period) of the mean.
 
 10.2 Slice
 ----------

@@ -1,0 +1,173 @@
+..
+   ==========================================================================
+   2026-12-28-top-tree-balance.rst -- the top's clock tree balanced at the tree stage
+   ==========================================================================
+
+=========================================================================
+Run record: the top's register tree, gated trees and capture registers
+=========================================================================
+
+Release 1.0 built the top's clock tree with the tree builder and mended it
+after routing. This record gives why its registers spread over 108 ps,
+the balance that the tree stage now does (flow/cts_balance.tcl, 1e9dd74),
+the trials that decided its settings, and the stage's figures. Every trial
+ran the tree stage on release 1.0's placement of the top
+(build/rs_engine/4_place.odb of the kept build, e23fc40's flow up to
+placement) with the slice's abstract of 1.0, in a scratch folder, at 8
+threads; figures are on placement parasitics unless named otherwise.
+
+1. Where the spread came from
+=============================
+
+A probe timed the kept 1.0 tree stage's database and traced the clock path
+of the latest and earliest register groups at SS:
+
+.. code-block:: text
+
+   clknet_leaf_48_core_clk_regs   register at 498.2 ps   16 stages: root, 2 trunk delays,
+                                  6 delaybuf_*, 3 tree levels, 2 repeaters, leaf
+   clknet_leaf_38_core_clk_regs   register at 418.5 ps   the same path without the repeaters
+   g_entry[26] (read-ahead entry) register at 480.2 ps   tap, 3 delaybuf_*, leaf, gate, 3 levels
+   u_bank5.read_clk               register at 484.8 ps   tap, 5 delaybuf_*, leaf, gate, 2 levels
+
+Within a leaf the registers lie within 1 to 2 ps; the spread is between
+leaves and gated trees. The tree builder balances its register tree
+against its gate tree with chains of BUFx12 (``delaybuf_*``, 26 ps each)
+on its own delay model, so the gated trees came out from 406 to 490 ps,
+and the repeaters on long wires added two stages to some leaves. On the
+routed placement, placement estimates and extraction agreed within -11 to
++9 ps (5th to 95th percentile) at the registers, so the spread is made at
+the tree stage, not by routing.
+
+Before the hold repair of the 1.0 tree stage, the 3,736 endpoints under
+the hold margin were mostly the stream inputs' capture registers (1,024
+endpoints, both ingress word registers of each data bit) and the ingress
+and read-ahead pipelines. A stream input's hold path has 12 ps of data
+path (input buffer) against 8 ps of uncertainty and 6 ps of hold time at
+FF, and as a port path it gets no credit for the clock path that it
+shares with the register that carries the mean arrival, so the 5% derate
+on a 280 ps latency costs it about 28 ps more at FF:
+
+.. code-block:: text
+
+   s_axis_tdata[5] -> u_ingress.b_word[5]$_DFF_P_/D  (FF, trial P below)
+   input external delay at         267.1 ps  (reference register, early clock)
+   data arrival                    280.1 ps
+   capture clock (late)            285.2 ps
+   uncertainty, hold time         +13.5 ps
+   slack                          -18.5 ps
+
+2. The balance
+==============
+
+After the tree builder, the gate places, the banks and the level's
+distribution (unchanged, now flow/cts_tree.tcl), the tree stage of the top
+does the following (flow/cts.tcl):
+
+* Repeaters on wires over 75 um, as in 1.0, and one round of slew splits
+  at 45 ps.
+* Slow clock nets are then sized up (BUFx8, BUFx12, BUFx24) in new
+  sessions, one round a session, until a round finds none over 45 ps at
+  SS. In the session that made the splits, the timer read the ingress
+  trees' middle nets (clknet_1_0_0_u_ingress.r3_clk and its siblings) at
+  under 45 ps, where a new session on the database written right after
+  read 87.7 and 88.6 ps; the cause in the timer was not traced. Later
+  rounds only size drivers up: in a trial that split in every round
+  (trial O) the splits went on up the ingress trees and made their
+  registers 100 ps later than the rest.
+* The balance: from the root down, each subtree or register group below a
+  net takes as many delay stages (BUFx4 RVT, with a BUFx8 last stage
+  before a register group or a large buffer) at its input as bring its
+  earliest register towards a 36 ps window below the latest register,
+  without taking its latest past the window. A stage whose subtree then
+  reaches past the window is taken out again.
+* The registers that capture the stream inputs count 33 ps late in the
+  balance, so that the window's middle comes about 15 ps after them.
+* The SDC with its port budgets is read after the balance, so that the
+  budgets refer to the balanced tree's mean arrival.
+
+The hold margin of the tree stage's repair went from 15 to 5 ps at the
+top, and that of the route stage from 10 to 5 ps (the slice keeps its
+margins, with which it was signed off).
+
+3. Trials
+=========
+
+The trials that decided the settings, at the tree stage (register spread
+over the top's own registers, capture registers included; tree pins over
+60 ps at SS, placement parasitics):
+
+.. code-block:: text
+
+   trial  change                                     spread SS   hold buffers   pins > 60 ps (worst)
+   1.0    kept tree stage of release 1.0            107.3           5,919         17 (73.1 ps)
+   B      window at the latest 1%, stages only         58.4 (1)     4,029         17 (99.4 ps, 45 ps bar)
+   J      window at the latest, capture 30 ps early,   73.8         3,116         27 (88.3 ps)
+          budgets read before the balance
+   O      splits in every new-session round            max 621 ps before the balance (stopped)
+   P      sizing rounds, capture 15 ps early,          57.1         4,438         12 (74.2 ps)
+          budgets read after the balance (kept)
+   Q      as P, capture 30 ps early                    71.4         4,173         12 (74.2 ps)
+
+   (1) without the capture registers, which B did not place apart.
+
+Moving subtrees one stage up the tree to make late registers earlier was
+also tried (trials A, H and I). Most moves were refused by the arrival or
+slew checks, and in two runs the session failed right after kept moves of
+clock-gate inputs (an invalid command NULL, then a Tcl variable that
+vanished), so the moves were taken out and the balance only adds stages.
+
+Trial P's tree stage, against release 1.0's:
+
+.. code-block:: text
+
+                                            1.0 (e23fc40)            P (1e9dd74's flow)
+   registers, SS min / mean / max (ps)       406.5 / 444.2 / 513.8    444.8 / 473.0 / 502.0
+   registers, FF min / mean / max (ps)       242.7 / 264.9 / 314.1    261.2 / 280.6 / 302.6
+   register spread, SS / FF (ps)            107.3 / 71.4             57.1 / 41.3
+   slices' register mean to the top's, SS   +6.1 to +7.3             +1.6 to +2.8
+   hold buffers of the stage                5,919                    4,438
+   standard cells                           55,477                   54,060
+   cell area (um2)                          9,278.8                  9,191.1
+   setup at SS after repair (ps)            +22.0                    +20.1
+   hold at SS / FF after repair (ps)        +29.7 / +10.5            +6.9 / +2.5
+   port registers' worst offset, SS (ps)    --                       28.1 (limit 46.85)
+
+Trial P's database went on to the route stage (section 4). The figures of
+a build from an empty folder will be those of the flow as committed; the
+commit tidied the session code of P's scripts without a change of steps,
+and P was not run again on it.
+
+4. Route of trial P
+===================
+
+The route stage (flow/route.tcl at 1e9dd74, 12 threads) on trial P's
+tree:
+
+.. code-block:: text
+
+   Total          3029026       1055194           34.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 718650 um
+   After global route, before repair
+   ss              -23.8       -236.1        -21.4        -32.9
+   ff              189.4          0.0        -27.6      -2871.3
+   [INFO RSZ-0032] Inserted 398 hold buffers.
+   After global route and repair
+   ss               15.8          0.0          1.8          0.0
+   ff              225.5          0.0          0.1          0.0
+
+The detailed route's figures follow when it has run.
+
+5. Open
+=======
+
+* The hold buffers of the tree and route stages (4,438 and 398) are over
+  half of 1.0's count (3,457). Most of the tree stage's are still on the
+  stream inputs, whose capture registers can be moved earlier only at
+  the cost of the registers' spread (trial Q).
+* 12 tree pins are over 60 ps at SS on placement parasitics after the tree
+  stage (the ingress trees' middle nets at 68 to 74 ps, whose drivers are
+  at BUFx24, and one net driven by a clock gate at 72.9 ps); the bar
+  applies to the routed layout.
+* The stale slew reading in the splitting session was worked around, not
+  traced.

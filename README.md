@@ -60,8 +60,14 @@ in percent of the supply; the reference model's figures use its pipeline
 latency of 12; the final report counts hold cells, clock-tree cells and
 the clock network's share of sign-off's power, and applies the 60 ps
 tree-pin bar to the top at SS, TT and FF; the stage runner keeps each
-stage's wall time and peak memory (`make stage-times`). The 1.0 figures
-that 1.1 is compared against are in runs/2026-12-28-release-1.0-baseline.rst.
+stage's wall time and peak memory (`make stage-times`); the top's tree
+stage balances its registers (flow/cts_balance.tcl), which on release
+1.0's placement took the registers' spread at SS from 107 to 57 ps and
+the stage's hold buffers from 5,919 to 4,438 on placement parasitics
+(runs/2026-12-28-top-tree-balance.rst), and the top's routes run at 12
+threads. The ECO and final stage of main are still those of 1.0, and no
+layout of 1.1 is routed or signed off yet. The 1.0 figures that 1.1 is
+compared against are in runs/2026-12-28-release-1.0-baseline.rst.
 Under the new bar the 1.0 top misses at SS (9 tree pins over 60 ps,
 worst 63.9 ps), so `make signoff` on the 1.0 layout now fails at
 `report-rs_engine`; the item stands in `signoff/pending`.
