@@ -111,6 +111,13 @@ over the top's own registers, capture registers included; tree pins over
 
    (1) without the capture registers, which B did not place apart.
 
+A trial R clocked the matrix banks, which arrive 14 to 33 ps after the
+registers' mean at SS, one stage earlier by moving each bank's clock
+buffer to the net above its leaf, within 25 um and 45 ps of slew. No
+bank moved: six bank buffers hang on repeater nets whose upper driver is
+46 to 66 um away, and the two within reach stayed; why they stayed was
+not traced. The hold buffers of the stage were 4,438, as in P.
+
 Moving subtrees one stage up the tree to make late registers earlier was
 also tried (trials A, H and I). Most moves were refused by the arrival or
 slew checks, and in two runs the session failed right after kept moves of

@@ -242,6 +242,7 @@ the placed slice and on the synthesized top.
 
 The flow stages run at a fixed 8 threads (`FLOW_THREADS` in the
 Makefile), since placement gives another layout at another thread count;
+the top's route and ECO run at a fixed 12 (`ROUTE_THREADS_rs_engine`).
 `THREADS` sets only the sign-off runs and the own checks.
 
 Other targets:
