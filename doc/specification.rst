@@ -463,7 +463,10 @@ LVT buffers (BUFx4, BUFx8 and BUFx12) in clusters of up to 16 sinks within
   no clock pin is over 45 ps at SS on placement parasitics, and delay
   stages bring every register into a 36 ps window below the latest. The
   registers that capture the stream inputs are placed about 15 ps ahead
-  of the window's middle, for the inputs' hold (section 10.1).
+  of the window's middle, for the inputs' hold (section 10.1), and each
+  matrix bank's clock buffer is fed from the ungated net within 30 um
+  that clocks the bank about 30 ps ahead of the registers' mean, since the
+  banks' write inputs hold 50 ps.
 * The slices take their clock from the tap through an H of equal
   branches: one buffer for each side of the spine and one beside each
   slice clock pin. Delay buffers go ahead of the branches, or of the tree

@@ -164,6 +164,14 @@ if {$level eq "rs_engine"} {
   utl::info FLW 354 "[dict size $balance_offsets] stream capture registers 15 ps ahead of the window's middle."
   set skip {^(slice_clock_\w+|u_slice\d_clkbuf)$}
   balance_clock_tree $root_net ss 36.0 0.0 18.0 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L $skip 5
+
+  # The banks' write inputs hold 50 ps, and their clocks came 14 to 33 ps
+  # after the registers' mean, which cost 1,400 hold buffers. Each bank's
+  # clock buffer moves to an ungated net within 30 um that clocks the bank
+  # about 30 ps ahead of the mean; the write paths keep their setup.
+  set mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] ss] * 1e12}]
+  hang_banks [lmap item $bank_buffers {string cat [lindex $item 0] _clkbuf}] $mean -30.0 30.0 18.0 \
+    BUFx4_ASAP7_75t_R $skip
   detailed_placement
   read_port_budgets
   timing_summary $reports/5_cts_timing_tree.rpt "After the tree, before repair"

@@ -270,3 +270,78 @@ proc capture_registers {pattern} {
 }
 
 ::set balance_offsets {}
+
+# Each bank's clock buffer takes its input from the ungated clock net whose
+# driver lies within reach of it and whose arrival comes nearest below the
+# aim less two stages, so that the bank is clocked the given offset from
+# the registers' mean; delay stages make up the rest. Nets below a clock
+# gate and the slice branches are left out. Returns the banks moved.
+proc hang_banks {buffers mean offset reach stage_delay master skip} {
+  set block  [ord::get_db_block]
+  set aim    [expr {$mean + $offset}]
+  set moved  0
+  set nets   {}
+  set todo   [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $todo] > 0} {
+    set net  [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![regexp $skip [[$driver getInst] getName]] &&
+        ![regexp {_clkbuf$} [[$driver getInst] getName]]} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  sta::worst_slack_cmd max
+  foreach name $buffers {
+    set buffer [$block findInst $name]
+    set input  [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    set best ""
+    set best_time -inf
+    foreach net $nets {
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $reach]} {
+        continue
+      }
+      set pin    [get_pins "[$driver getName]/Y"]
+      set times  [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $times core_clk ss]} {
+        continue
+      }
+      set time [expr {[dict get $times core_clk ss] * 1e12}]
+      if {$time <= $aim - 2 * $stage_delay && $time > $best_time} {
+        set best $net
+        set best_time $time
+      }
+    }
+    if {$best eq "" || $best eq [$input getNet]} {
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    incr moved
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set bank $load
+      }
+    }
+    set arrival [balance_arrival $bank ss]
+    set stages [expr {int(($aim - $arrival + $stage_delay / 2.0) / $stage_delay)}]
+    if {$stages > 0} {
+      balance_insert [list $input] $stages $master $master
+    }
+    utl::info FLW 358 [format "%s from %s, bank at %.1f ps against %.1f ps, %d delay stages." \
+      $name [$best getName] $arrival $aim $stages]
+  }
+  return $moved
+}

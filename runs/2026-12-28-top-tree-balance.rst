@@ -118,6 +118,33 @@ bank moved: six bank buffers hang on repeater nets whose upper driver is
 46 to 66 um away, and the two within reach stayed; why they stayed was
 not traced. The hold buffers of the stage were 4,438, as in P.
 
+Trial S then let each bank's clock buffer take its input from any
+ungated clock net whose driver lies within 30 um, the one whose arrival
+comes nearest below the registers' mean less 30 ps and two stages
+(flow/cts_balance.tcl, ``hang_banks``). Its first run also took nets
+below clock gates, which would have gated a bank's clock with a
+read-ahead entry, and was discarded; the kept version walks the tree from
+the port through buffers only. The banks then arrive 12 ps early to 14 ps
+late against the aim of 30 ps before the mean, and the stage's hold
+buffers fell from 4,438 to 3,034:
+
+.. code-block:: text
+
+   [INFO FLW-0358] u_solver.u_bank0.u_sram.u_macro_clkbuf from delaynet_26_core_clk, bank at 439.7 ps against 446.4 ps, 0 delay stages.
+   [INFO FLW-0358] u_solver.u_bank2.u_sram.u_macro_clkbuf from delaynet_9_core_clk, bank at 458.1 ps against 446.4 ps, 0 delay stages.
+   [INFO FLW-0358] u_solver.u_bank4.u_sram.u_macro_clkbuf from delaynet_18_core_clk, bank at 434.6 ps against 446.4 ps, 1 delay stages.
+   [INFO RSZ-0032] Inserted 3034 hold buffers.
+
+                                            P            S
+   register spread, SS / FF (ps)            57.1 / 41.3  59.9 / 41.3
+   hold buffers of the stage                4,438        3,034
+   standard cells                           54,060       52,657
+   cell area (um2)                          9,191.1      9,088.9
+   setup at SS after repair (ps)            +20.1        +20.1
+
+Trial S is the tree stage of 1e9dd74's successor in main. The route below
+ran on trial P's tree, which was already routing when S was made.
+
 Moving subtrees one stage up the tree to make late registers earlier was
 also tried (trials A, H and I). Most moves were refused by the arrival or
 slew checks, and in two runs the session failed right after kept moves of
@@ -168,10 +195,12 @@ The detailed route's figures follow when it has run.
 5. Open
 =======
 
-* The hold buffers of the tree and route stages (4,438 and 398) are over
-  half of 1.0's count (3,457). Most of the tree stage's are still on the
-  stream inputs, whose capture registers can be moved earlier only at
-  the cost of the registers' spread (trial Q).
+* The hold buffers of trial P's tree and route stages (4,438 and 398) are
+  over half of 1.0's count (3,457); trial S's tree stage has 3,034. Most
+  of the rest are on the stream inputs, whose capture registers can be
+  moved earlier only at the cost of the registers' spread (trial Q).
+* Trial S's spread at SS, 59.9 ps on placement parasitics, leaves no
+  margin to the 60 ps bar for routing.
 * 12 tree pins are over 60 ps at SS on placement parasitics after the tree
   stage (the ingress trees' middle nets at 68 to 74 ps, whose drivers are
   at BUFx24, and one net driven by a clock gate at 72.9 ps); the bar
