@@ -190,7 +190,35 @@ tree:
    ss               15.8          0.0          1.8          0.0
    ff              225.5          0.0          0.1          0.0
 
-The detailed route's figures follow when it has run.
+The detailed route, at 12 threads, ended clean after seven passes
+(17,260, 2,085, 1,460, 32, 9, 9 and 0 violations) in 1:01:51 of router
+time; the stage took 4,097 s and peaked at 28.0 GB (GNU time), against
+8,610 s and 26.4 GB (router) at 8 threads for release 1.0's route. On
+the route's extraction (the ECO's first session), timed by a probe at
+SS, TT and FF:
+
+.. code-block:: text
+
+   Routed, extracted, before the ECO
+   ss               13.2          0.0          3.8          0.0
+   ff              195.3          0.0         -1.5         -1.5
+
+   registers ss n=12273 min 447.6 mean 475.6 max 519.9 spread 72.3
+   registers tt n=12273 min 331.7 mean 354.2 max 387.1 spread 55.4
+   registers ff n=12273 min 264.9 mean 284.4 max 313.6 spread 48.7
+   tree pins ss: 14403 pins, worst 109.1 at clock_split_3/A, 10 over 60
+   tree pins tt: 14403 pins, worst 103.9 at clock_split_3/A, 7 over 60
+   tree pins ff: 14403 pins, worst 103.0 at clock_split_3/A, 6 over 60
+
+Against release 1.0's route (setup +4.3 ps at SS and hold -13.7 ps at FF
+on global-route parasitics, register spread 108.5 ps at SS after the
+final stage), setup and hold come out of routing nearly closed, and the
+port registers lie within 29.2 ps of the mean. The spread at SS, 72.3 ps,
+and the tree pins are still over the 60 ps bars: the worst pins are the
+inputs of the ingress stage-3 and stage-2 trees' middle buffers and their
+split copies, whose nets run across the spine near the south edge. They
+read 68 to 74 ps at the tree stage on placement parasitics and 90 to 109
+ps routed at SS.
 
 5. Open
 =======
@@ -203,7 +231,9 @@ The detailed route's figures follow when it has run.
   margin to the 60 ps bar for routing.
 * 12 tree pins are over 60 ps at SS on placement parasitics after the tree
   stage (the ingress trees' middle nets at 68 to 74 ps, whose drivers are
-  at BUFx24, and one net driven by a clock gate at 72.9 ps); the bar
-  applies to the routed layout.
+  at BUFx24, and one net driven by a clock gate at 72.9 ps), and 10 on
+  the routed layout (worst 109.1 ps at SS, 103.9 ps at TT). These nets
+  need a tree that does not run across the spine at that level, or
+  repeaters judged with the routed slew; neither was tried.
 * The stale slew reading in the splitting session was worked around, not
   traced.

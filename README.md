@@ -55,22 +55,35 @@ same layouts.
 
 **Release 1.1** (in progress) rebuilds the top's clock tree and hold
 repair on the frozen RTL. Until it is signed off, release 1.0 above is
-the signed-off state. Landed so far: the IR maps carry a scale in mV and
-in percent of the supply; the reference model's figures use its pipeline
-latency of 12; the final report counts hold cells, clock-tree cells and
-the clock network's share of sign-off's power, and applies the 60 ps
-tree-pin bar to the top at SS, TT and FF; the stage runner keeps each
-stage's wall time and peak memory (`make stage-times`); the top's tree
-stage balances its registers (flow/cts_balance.tcl), which on release
-1.0's placement took the registers' spread at SS from 107 to 57 ps and
-the stage's hold buffers from 5,919 to 4,438 on placement parasitics
-(runs/2026-12-28-top-tree-balance.rst), and the top's routes run at 12
-threads. The ECO and final stage of main are still those of 1.0, and no
-layout of 1.1 is routed or signed off yet. The 1.0 figures that 1.1 is
-compared against are in runs/2026-12-28-release-1.0-baseline.rst.
-Under the new bar the 1.0 top misses at SS (9 tree pins over 60 ps,
-worst 63.9 ps), so `make signoff` on the 1.0 layout now fails at
-`report-rs_engine`; the item stands in `signoff/pending`.
+the signed-off state, and no layout of 1.1 is finished or signed off.
+The 1.0 figures that 1.1 is compared against are in
+runs/2026-12-28-release-1.0-baseline.rst. Landed so far:
+
+- The IR maps carry a scale in mV and in percent of the supply, and the
+  reference model's figures use its pipeline latency of 12.
+- The final report counts hold cells, clock-tree cells and the clock
+  network's share of sign-off's power, and applies the 60 ps tree-pin
+  bar to the top at SS, TT and FF. Under that bar the 1.0 top misses at
+  SS (9 tree pins over 60 ps, worst 63.9 ps), so `make signoff` on the
+  1.0 layout now fails at `report-rs_engine`; the item stands in
+  `signoff/pending`.
+- The stage runner keeps each stage's wall time and peak memory
+  (`make stage-times`).
+- The top's tree stage balances its registers into a window, clocks the
+  stream capture registers about 15 ps and the matrix banks about 30 ps
+  ahead of the mean, and runs its slew rounds in new sessions
+  (flow/cts_balance.tcl, runs/2026-12-28-top-tree-balance.rst). On
+  release 1.0's placement, the registers' spread at SS went from 107 to
+  57 to 60 ps and the stage's hold buffers from 5,919 to 3,034 on
+  placement parasitics. Routed at 12 threads (1:02 of router time against
+  2:15 at 8), the tree of trial P read setup +13.2 ps at SS and hold -1.5
+  ps at FF on extraction, a spread of 72.3 ps at SS, and 10 tree pins
+  over 60 ps at SS (worst 109.1 ps, the ingress trees' middle nets).
+- A trial of the ECO that routes only its changes did not finish: each
+  route attempt stopped with DRT-1231 at a new pin of a net that the ECO
+  did not touch, with no change of placement around it
+  (runs/2026-12-28-top-eco-one-route.rst). Main keeps 1.0's ECO and final
+  stage after the new tree stage.
 
 Closed:
 
@@ -106,8 +119,13 @@ Closed:
 Open:
 
 - The items under "Open items and known weaknesses" below; none is a
-  sign-off miss. `signoff/pending` holds one row, the top's tree-pin slew
-  at SS under the final report's new bar.
+  sign-off miss of release 1.0. `signoff/pending` holds one row, the
+  top's tree-pin slew at SS under the final report's new bar.
+- Release 1.1's open targets: the routed spread and tree pins (the
+  ingress trees' middle nets), hold buffers at most half of 1.0's (the
+  tree stage alone reaches 3,034 of the 3,457), one ECO that routes only
+  its changes (DRT-1231 on untouched pins), and a rebuild of both levels
+  with sign-off within six hours.
 
 The static IR drop of the sign-off runs is recorded in
 doc/power_integrity.rst, with the maps doc/figures/<level>_ir_<rail>.png
