@@ -143,13 +143,14 @@ $(foreach level,$(LEVELS),$(eval $(call lib_rules,$(level))))
 
 # The ECO's modes are described in flow/eco.tcl. The slice repairs on
 # global-route parasitics and routes again from a fresh global route (1).
-# The top repairs on its extracted parasitics, and routes every signal net
-# again along the guides of an incremental global route (3): routing only
-# the changed nets (2) stopped on an untouched pin (DRT-1231).
+# The top repairs on its extracted parasitics and routes only the nets that
+# it changes (2), in a new session with the nets taken off where the route
+# stops at pins without access (DRT-1231). Its setup margin covers the
+# estimate of the changed nets; the final stage's Vt swaps aim at +16 ps.
 ECO_REPAIR_rs_slice  := 1
-ECO_REPAIR_rs_engine := 3
+ECO_REPAIR_rs_engine := 2
 ECO_SETUP_MARGIN_rs_slice  := 40
-ECO_SETUP_MARGIN_rs_engine := 40
+ECO_SETUP_MARGIN_rs_engine := 20
 ECO_SLEW_MARGIN_rs_slice   := 20
 ECO_SLEW_MARGIN_rs_engine  := 20
 

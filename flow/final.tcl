@@ -6,14 +6,12 @@ source flow/common.tcl
 source flow/cts_reports.tcl
 source flow/final_route.tcl
 
-# The port registers' move, the clock repeaters, the hold and slew repair
-# and the Vt swaps read the SDC, with its port budgets, in sessions of their
-# own, so that this one reads it once, after extraction. A step that routes
-# runs again in a new session where its route stops at pins without access
-# (final_step, flow/final_route.tcl).
+# The hold and slew repair and the Vt swaps read the SDC, with its port
+# budgets, in sessions of their own, so that this one reads it once, after
+# extraction. The repair routes only where the ECO left hold or slew short
+# of the final aim, and runs again in a new session where its route stops
+# at pins without access (final_step, flow/final_route.tcl).
 file delete [final_access_file]
-final_step flow/final_ports.tcl ports
-final_step flow/final_clock.tcl clock
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_repair.tcl >@ stdout 2>@ stderr
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/final_vt.tcl >@ stdout 2>@ stderr
 load_design $build/7_vt.odb

@@ -8,17 +8,15 @@ source flow/final_route.tcl
 
 set reports $build/reports
 
-# The ECO repairs hold on extracted parasitics, with the nets that its
-# clock splits change estimated from placement, and then routes every
-# signal net again. On the top, the routed input wire of a split can be
-# far longer than its estimate: a gated register tree then arrives up to
-# 50 ps later than the repair saw, and the hold paths into it fall short.
-# Here the late branches' buffers move to the fastest flavour, and the
-# repair reads the extracted parasitics of the routed layout, adds hold
-# buffers and splits slow nets, and routes only the nets that it changes,
-# so that the clock's wires and arrivals stay as extracted.
-# hold_target is the final stage's aim (final_vt.tcl); the repair aims
-# hold_margin ps higher, for the routes of its own buffers.
+# The ECO repairs on extracted parasitics, with the nets that it changes
+# estimated from placement, and routes those nets. Where its routed result
+# still falls short of the final aim for hold or slew, late gated
+# branches' buffers move to the fastest flavour here, and the repair reads
+# the extracted parasitics of the routed layout, adds hold buffers and
+# routes only the nets that it changes, so that the clock's wires and
+# arrivals stay as extracted. hold_target is the final stage's aim
+# (final_vt.tcl); the repair aims hold_margin ps higher, for the routes of
+# its own buffers.
 set hold_target [dict get {rs_slice 2.0 rs_engine 7.0} $level]
 set hold_margin 10.0
 
@@ -47,7 +45,7 @@ proc read_timing {odb} {
   # changes are estimated from placement, as in the ECO.
   estimate_parasitics -placement
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/7_clock.spef
+    read_spef -corner $corner $build/7_eco_after.spef
   }
   set ::clock_tree_built 1
   read_sdc $sdc_file
@@ -66,7 +64,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   # parasitics are read again after it.
   final_route_begin
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/7_clock.spef
+    read_spef -corner $corner $build/7_eco_after.spef
   }
   set before [final_cell_places]
   if {$slew_before > 0} {
@@ -84,7 +82,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   final_legalize $before
   close $summary
   final_route_or_keep $touched repair $reports/7_final_repair.rpt \
-    $build/7_repair_late.odb $build/7_clock.spef 7_repair \
+    $build/7_repair_late.odb $build/7_eco_after.spef 7_repair \
     "the database is passed on with the late branches' swaps only"
   write_db $build/7_repair.odb
   set summary [open $reports/7_final_repair.rpt a]
@@ -99,7 +97,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
 }
 
 # First session
-read_timing $build/7_clock.odb
+read_timing $build/7_eco.odb
 set block [ord::get_db_block]
 timing_summary $reports/7_final_repair_before.rpt "Routed, extracted, before the final repair"
 set hold_before [worst_hold]
@@ -110,7 +108,7 @@ puts $summary [format "%-32s %10d" "slew violators before" $slew_before]
 if {$hold_before >= $hold_target && $slew_before == 0} {
   puts $summary "Nothing to repair: the database is passed on."
   close $summary
-  final_keep $build/7_clock.odb $build/7_clock.spef 7_repair
+  final_keep $build/7_eco.odb $build/7_eco_after.spef 7_repair
   utl::info FLW 811 "Hold at $hold_before ps and no slew violator: the database is passed on."
   exit
 }

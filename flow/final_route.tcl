@@ -2,13 +2,13 @@
 # final_route.tcl -- routing of the final stage's edits on a routed layout
 # ==========================================================================
 #
-# The final stage's steps (final_ports.tcl, final_repair.tcl) add cells to
-# the ECO's routed database. Only the new cells move, only the nets that
-# they change lose their wires, and the rest of the layout keeps its
-# routing and its extracted parasitics.
+# The top's ECO (eco.tcl) and the final stage's repair (final_repair.tcl)
+# add and change cells on a routed database. Only the new cells move, only
+# the nets that they change lose their wires, and the rest of the layout
+# keeps its routing and its extracted parasitics.
 
-# Layers and adjustments are those of the route stage, as in the ECO; the
-# incremental global route starts before the first edit.
+# Layers and adjustments are those of the route stage; the incremental
+# global route starts before the first edit.
 proc final_route_begin {} {
   global level top_signal_layer
   set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer

@@ -10,9 +10,9 @@ Run record: the top's ECO on the balanced tree, and DRT-1231 once more
 Release 1.0's top routed three more times after its route: the ECO routed
 every signal net again (mode 3), and the final stage routed its clock
 repeaters and its hold repair. With the tree balanced at the tree stage
-(runs/2026-12-28-top-tree-balance.rst), a trial ran the ECO on trial P's
-route in a scratch folder with scripts changed as follows, which are not
-in main: the top's ECO repairs on the route's extraction and routes only
+(runs/2026-12-28-top-tree-balance.rst), the ECO ran on trial P's route
+in a scratch folder with the scripts that this record's commit brings to
+main: the top's ECO repairs on the route's extraction and routes only
 the nets that it changes (mode 2), with its repair and route in a session
 of its own that final_step (flow/final_route.tcl) starts again with the
 nets taken off where the route stops at pins without access; the port
@@ -81,15 +81,54 @@ here, repair included), and the pin differs from attempt to attempt.
 3. Result
 =========
 
-The third attempt was still routing when the session's work had to land,
-so the ECO's result, the final stage and sign-off on this layout were not
-reached, and the changed ECO and final-stage scripts did not land. Main
-keeps release 1.0's ECO (mode 3) and final stage after the new tree stage.
+The third attempt, with both nets' wires taken off, routed clean:
 
+.. code-block:: text
+
+   attempt 3: [INFO DRT-0199]   Number of violations = 4989.
+              [INFO DRT-0199]   Number of violations = 960.
+              [INFO DRT-0199]   Number of violations = 886.
+              [INFO DRT-0199]   Number of violations = 11.
+              [INFO DRT-0199]   Number of violations = 0.
+
+   Routed, extracted, after the ECO
+   corner       WNS (ps)     TNS (ps)    hold (ps)     hold TNS
+   ss               19.6          0.0         17.2          0.0
+   ff              195.2          0.0          6.7          0.0
+   cells added                     550
+   nets touched                   1181
+   DRC violations                    0
+   corner    mean (ps)    ports worst (ps)   over  worst register
+   ss            475.0     1609       29.4      0  u_egress.read_slot[3]$_SDFFE_PN0P_
+   ff            284.1     1609       30.0      0  u_egress.read_slot[3]$_SDFFE_PN0P_
+
+The stage took 7,033 s and peaked at 30.2 GB (GNU time), three route
+attempts included; release 1.0's ECO took 10,205 s and its final stage
+another 8,634 to 12,942 s. A probe on the ECO's database and extraction
+read the clock at SS, TT and FF:
+
+.. code-block:: text
+
+   registers ss n=12273 min 447.0 mean 475.0 max 518.5 spread 71.5
+   registers tt n=12273 min 331.2 mean 353.8 max 385.9 spread 54.6
+   registers ff n=12273 min 264.5 mean 284.1 max 314.1 spread 49.6
+   tree pins ss: 14403 pins, worst 108.7 at clock_split_3/A, 10 over 60
+   tree pins tt: 14403 pins, worst 103.5 at clock_split_3/A, 7 over 60
+   tree pins ff: 14403 pins, worst 102.6 at clock_split_3/A, 6 over 60
+
+Hold buffers of this layout, by stage: 4,438 at the tree stage, 398 at
+the route and 450 in the ECO, 5,286 in all against 6,915 in release 1.0.
+Hold at FF, +6.7 ps, is 0.3 ps short of the final stage's aim of +7 ps,
+so the final stage's repair (flow/final_repair.tcl) would add hold
+buffers and route again. The final stage, the GDS and sign-off did not
+run on this layout in this session.
 4. Open
 =======
 
-* A route that keeps the untouched nets' wires stops at a new pin in each
-  attempt. Taking every net's wires off (1.0's mode 3) costs a full
-  route; a bound on the attempts, or taking off the wires of the nets
-  around the changes, is still to be chosen from further runs.
+* Each route attempt that keeps the untouched nets' wires can stop at a
+  new pin; this run needed all three attempts that final_step allows, and
+  a fourth stop would pass the routed database on unrepaired. Taking
+  every net's wires off (1.0's mode 3) costs a full route.
+* The tree pins and the registers' spread are over the 60 ps bars
+  (section 5 of the tree record), and hold at FF ends 0.3 ps short of the
+  final stage's aim.

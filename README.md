@@ -79,11 +79,14 @@ runs/2026-12-28-release-1.0-baseline.rst. Landed so far:
   2:15 at 8), the tree of trial P read setup +13.2 ps at SS and hold -1.5
   ps at FF on extraction, a spread of 72.3 ps at SS, and 10 tree pins
   over 60 ps at SS (worst 109.1 ps, the ingress trees' middle nets).
-- A trial of the ECO that routes only its changes did not finish: each
-  route attempt stopped with DRT-1231 at a new pin of a net that the ECO
-  did not touch, with no change of placement around it
-  (runs/2026-12-28-top-eco-one-route.rst). Main keeps 1.0's ECO and final
-  stage after the new tree stage.
+- The top's ECO repairs on the route's extraction and routes only the
+  nets that it changes (mode 2); the port balance, the ECO's clock splits
+  and the final stage's port and clock steps left the flow. On trial P's
+  route it added 550 cells, and its route stopped twice with DRT-1231 at
+  pins of nets that it did not touch, with no change of placement around
+  them, before the third attempt routed clean: setup +19.6 ps at SS, hold
+  +6.7 ps at FF, 7,033 s (runs/2026-12-28-top-eco-one-route.rst). The
+  final stage did not run on it.
 
 Closed:
 
@@ -91,8 +94,9 @@ Closed:
   ps at SS and +9.9 ps at FF, port-register skew 42.7 ps at SS (limit
   46.85 ps), clock-pin slew 50.2 ps at TT, IR drop 1.211% on VDD and
   1.399% on VSS at 1.0 x (limit 1.6%), DRC and LVS clean.
-- The top's final stage (flow/final*.tcl) now closes in the flow: clock
-  repeaters on the slow routed gated-tree nets (flow/final_clock.tcl,
+- The top's final stage of release 1.0 (flow/final*.tcl at e23fc40)
+  closes in the flow: clock repeaters on the slow routed gated-tree nets
+  (flow/final_clock.tcl, no longer in main,
   chains at steps of at most 45 um since e23fc40) took the tree pins over
   60 ps at TT from 8 (213.2 ps) to 0 (58.4 ps) and hold at FF before the
   final repair from -42.1 to -3.7 ps; the final repair (316 cells, 631
