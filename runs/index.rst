@@ -72,6 +72,7 @@ rs_slice    1e7563d    signoff   +16.1   0            +4.2       --          0  
 rs_engine   1e7563d    signoff   +24.7   0            +9.9       --          0       9,379      2026-12-27-make-signoff.rst
 rs_engine   1e9dd74    cts       +20.1   0            +2.5       --          --      9,191      2026-12-28-top-tree-balance.rst
 rs_engine   1e9dd74    route     +15.8   0            +0.1       0           0       --         2026-12-28-top-tree-balance.rst
+rs_engine   6dfc355    eco       +19.6   0            +6.7       --          0       --         2026-12-28-top-eco-one-route.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on
