@@ -154,10 +154,11 @@ ECO_SETUP_MARGIN_rs_engine := 20
 ECO_SLEW_MARGIN_rs_slice   := 20
 ECO_SLEW_MARGIN_rs_engine  := 20
 
-# The top's detailed routes run at 12 threads: its first route took 8,610 s
-# at 8 and peaked at 26.4 GB, and nothing runs beside it.
+# The top's route and ECO run at 14 threads: its first route took 8,610 s
+# at 8 and peaked at 26.4 GB, and nothing runs beside them (the slice's
+# sign-off has ended by then in make signoff).
 ROUTE_THREADS_rs_slice  := $(FLOW_THREADS)
-ROUTE_THREADS_rs_engine := 12
+ROUTE_THREADS_rs_engine := 14
 
 define level_rules
 LIBS_$(1) := $(foreach lib,$(KIT_LIBS),$(call lib_copy,$(1),$(lib)))
@@ -284,7 +285,7 @@ STREAM = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 
 # The top's tree balances the slices with their own insertion delay.
 CTS_NEEDS_rs_engine := $(foreach corner,ss ff,build/rs_slice/abstract/rs_slice_$(corner)_latency.rpt) \
-                       flow/cts_rs_engine.tcl flow/cts_rs_engine_balance.tcl
+                       flow/cts_rs_engine.tcl flow/cts_rs_engine_balance.tcl flow/cts_levels.tcl
 
 # The top reads the finished slice's abstract, and every stage that times
 # the top reads its Liberty views.

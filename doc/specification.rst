@@ -458,15 +458,21 @@ LVT buffers (BUFx4, BUFx8 and BUFx12) in clusters of up to 16 sinks within
   the clock gates (rs_clock_gate) on its macro tree, and its two trees
   hang on the root and the tap. The eight matrix banks are hung on the
   register tree in the same way as the slice banks.
+* A gated tree whose last H-tree nets span more than 60 um (the ingress
+  stages' r2 and r3 trees, 512 registers each in two columns the height
+  of the die) gets one level more: each last net is cut in two, with a
+  buffer at each half's centre.
 * The tree is then balanced on the timer's arrivals at SS. Wires over
-  75 um get repeaters, slow nets are split once and then sized up until
-  no clock pin is over 45 ps at SS on placement parasitics, and delay
-  stages bring every register into a 36 ps window below the latest. The
-  registers that capture the stream inputs are placed about 15 ps ahead
-  of the window's middle, for the inputs' hold (section 10.1), and each
-  matrix bank's clock buffer is fed from the ungated net within 30 um
-  that clocks the bank about 30 ps ahead of the registers' mean, since the
-  banks' write inputs hold 50 ps.
+  75 um get repeaters, slow nets are split once and then sized up (clock
+  gates from ICGx1 to ICGx3 among them) until no clock pin is over 45 ps
+  at SS on placement parasitics, and delay stages bring every register
+  into a 36 ps window below the latest. Each matrix bank's clock buffer
+  is fed from the ungated net within 30 um that clocks the bank about
+  30 ps ahead of the registers' mean, since the banks' write inputs hold
+  50 ps.
+* Hold is repaired at the top with the kit's HB delay cells as well as
+  buffers (the platform bars them with its other *xp* cells; the flow
+  frees them for hold repair alone).
 * The slices take their clock from the tap through an H of equal
   branches: one buffer for each side of the spine and one beside each
   slice clock pin. Delay buffers go ahead of the branches, or of the tree
@@ -786,10 +792,10 @@ The minimum input and output delays are 0 ps, from the clock's mean
 arrival at the registers. A stream input reaches its two capture
 registers through its input buffer, about 12 ps at FF, and as a port path
 gets no credit for the clock path that it shares with the reference
-register, so the 5% derate on the clock latency counts in full. The
-capture registers are therefore clocked about 15 ps ahead of the other
-registers (section 5.3), which keeps them within sign-off's 46.85 ps (5%
-of the period) of the mean.
+register, so the 5% derate on the clock latency counts in full. Those
+paths take their hold delay on the data side; the capture registers are
+clocked in the window with the others (section 5.3), within sign-off's
+46.85 ps (5% of the period) of the mean.
 
 10.2 Slice
 ----------

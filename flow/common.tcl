@@ -96,3 +96,21 @@ proc load_design {file} {
   # Clock trunks run on M5, at a third of the kit's clock wire resistance.
   set_wire_rc -clock -layer M5
 }
+
+# Hold repair. At the top the kit's HB delay cells, which the platform's
+# bar on *xp* cells leaves out, are freed for it alone: HB4xp67 gives about
+# 35 ps at FF, where a BUFx2 gives 13 to 15, so one cell does the work of
+# two or three buffers. On the tree stage's database of 1.0's placement
+# the hold cells fell from 3,121 to 2,091. The slice keeps the buffers
+# with which it was signed off.
+proc repair_hold {args} {
+  global level
+  set cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {$level eq "rs_engine"} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold {*}$args
+  if {$level eq "rs_engine"} {
+    set_dont_use $cells
+  }
+}

@@ -110,11 +110,17 @@ if {$level eq "rs_engine" && $phase eq "wires"} {
 # Only the first round splits: splits in later rounds went on up the
 # ingress trees, whose nets span the spine, and made their registers
 # 100 ps later than the rest. Later rounds size drivers up.
+#
+# A clock gate of one register group drives the root buffer of its tree,
+# which the tree builder puts at the group's middle: from ICGx1, the
+# weakest gate, 21 um of wire read 73 ps there at SS (u_solver.u_bank5's
+# high gate). Such a gate is sized up like a buffer.
 if {$level eq "rs_engine"} {
   source flow/cts_repeaters.tcl
   source flow/cts_clock_slew.tcl
   set round [expr {[info exists ::env(CTS_ROUND)] ? $::env(CTS_ROUND) : 0}]
   set resized [size_slow_clock_drivers core_clk 45.0 {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+  incr resized [size_slow_clock_drivers core_clk 45.0 {ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R}]
   estimate_parasitics -placement
   set split {}
   if {$round == 0} {
@@ -142,26 +148,16 @@ if {$level eq "rs_engine"} {
 # The registers' arrivals at SS are brought into a 36 ps window below the
 # latest one by delay stages on the early subtrees (flow/cts_balance.tcl).
 #
-# The registers that capture the stream inputs count 33 ps late in the
-# balance, so that the window's middle comes about 15 ps after them. The
-# inputs' minimum delay of 0 ps refers to the clock's mean arrival, and a
-# port path gets no credit for the clock path that it shares with the
-# reference register, so at FF it loses about 28 ps to the 5% derate on a
-# 280 ps latency, on top of 8 ps of uncertainty and 6 ps of hold time,
-# against 12 ps of data path. These registers also launch into the next
-# ingress stage, whose hold is short by as much as they are early, and the
-# registers' spread must stay within 60 ps at SS, so the offset is half of
-# what the inputs alone would take: 30 ps took the stage's hold buffers
-# from 4,438 to 4,173 but the spread from 57 to 71 ps. The setup budget
-# of 330 ps leaves these registers over 500 ps of slack. Sign-off allows a
-# port register 46.85 ps (5% of the period) from the mean.
+# The stream inputs' capture registers take no offset. Counted 33 or 12 ps
+# late in the balance, so that they came ahead of the window for the
+# inputs' hold, they set the earliest arrival, 444.8 ps against a latest of
+# 504.7 ps at SS (spread 59.9 ps), and the stage took 2,094 or 2,087 hold
+# cells; with none, 49.8 ps and 1,784 cells, since they also launch into
+# the next ingress stage (trials T3, T5 and T6 on 1.0's placement,
+# runs/2026-12-28-top-tree-levels.rst).
 if {$level eq "rs_engine"} {
   source flow/cts_balance.tcl
   set root_net [[[$block findInst clock_root] findITerm Y] getNet]
-  foreach name [capture_registers s_axis_t*] {
-    dict set balance_offsets $name 33.0
-  }
-  utl::info FLW 354 "[dict size $balance_offsets] stream capture registers 15 ps ahead of the window's middle."
   set skip {^(slice_clock_\w+|u_slice\d_clkbuf)$}
   balance_clock_tree $root_net ss 36.0 0.0 18.0 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L $skip 5
 
@@ -225,8 +221,15 @@ if {$level eq "rs_engine"} {
 # registers move together, so the top's balanced tree keeps a hold margin
 # of 5 ps. The slice keeps the 15 ps with which it was signed off.
 set hold_margin [dict get {rs_slice 15 rs_engine 5} $level]
+
+# The chain order above gives new scan wires, and 67 to 84 of the top's
+# scan inputs and port buffers were over the slew limit after this stage
+# (trials P and T1); the top repairs them here.
+if {$level eq "rs_engine"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -repair_tns 100 -setup_margin 20
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 
 detailed_placement
 optimize_mirroring

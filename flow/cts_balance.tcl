@@ -43,9 +43,7 @@ proc balance_is_clock_cell {iterm} {
 
 # Items below a net: each clock cell on it with its subtree, and the
 # registers on it as one group, as {iterms low high children} with the
-# lowest and highest register arrival below the item. A register named in
-# ::balance_offsets counts that many ps later, so that the others are
-# brought that much later than it.
+# lowest and highest register arrival below the item.
 proc balance_items {net corner skip} {
   set items  {}
   set direct {}
@@ -55,11 +53,7 @@ proc balance_items {net corner skip} {
     }
     set inst [$iterm getInst]
     if {[balance_is_register $iterm]} {
-      set offset 0.0
-      if {[dict exists $::balance_offsets [$inst getName]]} {
-        set offset [dict get $::balance_offsets [$inst getName]]
-      }
-      lappend direct [list $iterm [expr {[balance_arrival $iterm $corner] + $offset}]]
+      lappend direct [list $iterm [balance_arrival $iterm $corner]]
       continue
     }
     if {![balance_is_clock_cell $iterm] || [regexp $skip [$inst getName]]} {
@@ -230,46 +224,6 @@ proc balance_times {items name} {
     }
   }
 }
-
-# Registers that capture the given input ports: the ports' nets are
-# followed through up to three cells of logic to register data pins.
-proc capture_registers {pattern} {
-  set block [ord::get_db_block]
-  set registers {}
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend nets [$bterm getNet]
-    }
-  }
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
-            dict set registers [$inst getName] 1
-          }
-        } elseif {![regexp {^(ICG|TIE)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $registers]
-}
-
-::set balance_offsets {}
 
 # Each bank's clock buffer takes its input from the ungated clock net whose
 # driver lies within reach of it and whose arrival comes nearest below the

@@ -22,7 +22,8 @@ proc clock_load_slews {net} {
   return $found
 }
 
-proc middle {iterms} {
+# Places of the loads' cells, {xs ys} in dbu.
+proc load_places {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -30,6 +31,33 @@ proc middle {iterms} {
     lappend xs $x
     lappend ys $y
   }
+  return [list $xs $ys]
+}
+
+# Bounding box of the loads' cells, {x_min y_min x_max y_max} in dbu.
+proc load_box {iterms} {
+  lassign [load_places $iterms] xs ys
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# The loads cut in two along their longer spread, at the median:
+# {axis low high}, axis 0 for x and 1 for y.
+proc load_halves {iterms} {
+  lassign [load_box $iterms] x_min y_min x_max y_max
+  set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half  [expr {[llength $keyed] / 2}]
+  return [list $axis [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}] \
+               [lmap item [lrange $keyed $half end] {lindex $item 1}]]
+}
+
+proc middle {iterms} {
+  lassign [load_places $iterms] xs ys
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
@@ -39,30 +67,7 @@ proc split_clock_net {net index} {
   set driver [[$net getFirstOutput] getInst]
   set loads  [dict keys [clock_load_slews $net]]
 
-  # Cut along the longer spread, at the median.
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed {}
-  foreach iterm $loads {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half  [expr {[llength $keyed] / 2}]
-  set low   {}
-  set high  {}
-  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
-    lappend low [lindex $item 1]
-  }
-  foreach item [lrange $keyed $half end] {
-    lappend high [lindex $item 1]
-  }
+  lassign [load_halves $loads] axis low high
 
   # The copy takes the half farther from the driver.
   set here [lindex [$driver getLocation] $axis]

@@ -9,6 +9,12 @@
 # root and the tap. The delay between the registers and the slices is set
 # after the tree is timed (cts_rs_engine_balance.tcl).
 source flow/cts_balance.tcl
+
+# The ingress stages' trees get a level more before anything is timed
+# (flow/cts_levels.tcl).
+source flow/cts_levels.tcl
+level_wide_trees 60.0
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

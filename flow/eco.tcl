@@ -177,11 +177,42 @@ if {$mode == 1} {
   }
   set hold_buffers 2
   timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
+
+  # The route stage repairs with margins for the change to extracted
+  # parasitics. Where the routed layout holds setup at 5 ps at every corner
+  # (the flat timing's bar), hold at the final stage's aim (final_repair.tcl)
+  # and every slew and load limit, there is nothing for the ECO to repair,
+  # and the routed database passes on as it is, unrouted again.
+  set worst_setup inf
+  set worst_hold  inf
+  foreach corner [sta::scenes] {
+    set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $corner max] * 1e12)}]
+    set worst_hold  [expr {min($worst_hold, [sta::worst_slack_scene $corner min] * 1e12)}]
+  }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set violators [regexp -all -line {\(VIOLATED\)} $text]
+  set hold_floor [dict get {rs_slice 2.0 rs_engine 7.0} $level]
+  if {$worst_setup >= 5.0 && $worst_hold >= $hold_floor && $violators == 0} {
+    file copy -force $build/6_route.odb $build/7_eco.odb
+    timing_summary $reports/7_eco_repaired.rpt "Nothing repaired: the routed layout, extracted"
+    set summary [open $reports/7_eco_summary.rpt w]
+    puts $summary [format "%-24s %10d" "cells added" 0]
+    puts $summary [format "%-24s %10d" "nets touched" 0]
+    close $summary
+    utl::info FLW 513 [format "Routed setup %.1f ps, hold %.1f ps, %d slew or load violations: nothing to repair, the routed database is kept." \
+      $worst_setup $worst_hold $violators]
+    exit
+  }
 }
 
+# Hold aims 8 ps over the limit on the slice. The top's routed ECO came out
+# at +6.7 ps at FF from an aim of 8 (runs/2026-12-28-top-eco-one-route.rst),
+# under the final stage's aim of 7 ps (final_repair.tcl), whose repair then
+# routes again; the top aims at 12.
+set eco_hold_margin [dict get {rs_slice 8 rs_engine 12} $level]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers
+repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffers
 
 # Only new, resized and moved cells move in legalization.
 set fixed {}

@@ -70,7 +70,7 @@ if {[info exists ::env(FINAL_REPAIR_ROUTE)]} {
   if {$slew_before > 0} {
     repair_design -slew_margin 0 -cap_margin 0
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 2
   set added [expr {[llength [$block getInsts]] - [dict size $before]}]
   set touched [final_touched_nets $before]
   timing_summary $reports/7_final_repair_estimated.rpt "After the final repair, new nets estimated from placement"

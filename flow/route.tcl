@@ -47,12 +47,21 @@ timing_summary $reports/6_route_grt_timing.rpt "After global route, before repai
 
 # Extracted wires into the bank pins came out 35 ps slower than their
 # global-route estimate on the first routed slice, so setup is repaired
-# here with that margin whatever the slack. Hold keeps the tree stage's
-# margin of 5 ps at the top, whose tree is balanced at that stage.
+# here with that margin whatever the slack.
+#
+# Hold keeps the tree stage's margin of 5 ps at the top. A margin of 10 or
+# 15 ps here, to spare the ECO its hold repair, took 778 or 1,412 hold cells
+# against 164 at 5 ps, and still read 2.2 ps at FF once the repaired nets
+# were routed globally again (trials T6 and T3 on 1.0's placement). The
+# top's slew and load limits are repaired here, before routing: on trial
+# P's route the ECO found 113 slew violations.
 set hold_margin [dict get {rs_slice 10 rs_engine 5} $level]
 global_route -start_incremental
+if {$level eq "rs_engine"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -repair_tns 100 -setup_margin 35
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 global_connect

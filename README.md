@@ -79,6 +79,18 @@ runs/2026-12-28-release-1.0-baseline.rst. Landed so far:
   2:15 at 8), the tree of trial P read setup +13.2 ps at SS and hold -1.5
   ps at FF on extraction, a spread of 72.3 ps at SS, and 10 tree pins
   over 60 ps at SS (worst 109.1 ps, the ingress trees' middle nets).
+- The top's tree stage gives the ingress stages' r2 and r3 gated trees a
+  level more (flow/cts_levels.tcl), sizes slow clock gates up, balances
+  the stream capture registers with the others, and repairs slew after
+  the chain order; every hold repair of the top may use the kit's HB
+  delay cells. On 1.0's placement (trial R,
+  runs/2026-12-28-top-tree-levels.rst): tree stage 1,784 hold cells,
+  51,444 cells, spread 49.8 ps at SS; routed at 14 threads in 3,419 s,
+  extracted worst tree pin 61.0 ps at SS (2 pins over 60 ps, slice
+  branch buffers), 53.9 at TT, 51.0 at FF, but a register spread of
+  70.5 ps at SS (target 60); after the ECO (840 cells, one DRT-1231
+  retry, 4,781 s) setup +20.6 ps at SS, hold +6.0 ps at FF, 2,748 hold
+  cells (target 3,457). The final stage and sign-off did not run on it.
 - The top's ECO repairs on the route's extraction and routes only the
   nets that it changes (mode 2); the port balance, the ECO's clock splits
   and the final stage's port and clock steps left the flow. On trial P's
@@ -125,11 +137,14 @@ Open:
 - The items under "Open items and known weaknesses" below; none is a
   sign-off miss of release 1.0. `signoff/pending` holds one row, the
   top's tree-pin slew at SS under the final report's new bar.
-- Release 1.1's open targets: the routed spread and tree pins (the
-  ingress trees' middle nets), hold buffers at most half of 1.0's (the
-  tree stage alone reaches 3,034 of the 3,457), one ECO that routes only
-  its changes (DRT-1231 on untouched pins), and a rebuild of both levels
-  with sign-off within six hours.
+- Release 1.1's open targets: the routed register spread (70.5 ps at SS
+  on trial R, target 60), two slice branch tree pins at 61.0 and 60.7 ps
+  at SS, the ECO's hold result against the final stage's aim (+6.0
+  against 7 ps, so the final stage would route again), DRT-1231 on
+  untouched pins (one retry on trial R), the final stage and sign-off on
+  a 1.1 layout, and a rebuild of both levels with sign-off within six
+  hours. Hold cells on trial R (2,748 after the ECO) are within the
+  target of 3,457 so far.
 
 The static IR drop of the sign-off runs is recorded in
 doc/power_integrity.rst, with the maps doc/figures/<level>_ir_<rail>.png
@@ -264,7 +279,7 @@ the placed slice and on the synthesized top.
 
 The flow stages run at a fixed 8 threads (`FLOW_THREADS` in the
 Makefile), since placement gives another layout at another thread count;
-the top's route and ECO run at a fixed 12 (`ROUTE_THREADS_rs_engine`).
+the top's route and ECO run at a fixed 14 (`ROUTE_THREADS_rs_engine`).
 `THREADS` sets only the sign-off runs and the own checks.
 
 Other targets:
