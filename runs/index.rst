@@ -73,6 +73,9 @@ rs_engine   1e7563d    signoff   +24.7   0            +9.9       --          0  
 rs_engine   1e9dd74    cts       +20.1   0            +2.5       --          --      9,191      2026-12-28-top-tree-balance.rst
 rs_engine   1e9dd74    route     +15.8   0            +0.1       0           0       --         2026-12-28-top-tree-balance.rst
 rs_engine   6dfc355    eco       +19.6   0            +6.7       --          0       --         2026-12-28-top-eco-one-route.rst
+rs_engine   f6ba884    cts       +21.4   0            +2.0       --          --      9,054      2026-12-28-top-tree-levels.rst
+rs_engine   f6ba884    route     +17.6   0            -3.7       0           0       9,072      2026-12-28-top-tree-levels.rst
+rs_engine   f6ba884    eco       +20.6   0            +6.0       --          0       --         2026-12-28-top-tree-levels.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on
