@@ -128,6 +128,9 @@ foreach pin $tree_loads {
 # Slice branches
 # --------------------------------------------------------------------------
 
+# Each side's buffer drives two slice branches of about 61 um. As a BUFx12
+# it left their inputs at 61.0 and 60.7 ps at SS on extraction (limit 60),
+# so it is a BUFx24.
 set slice_buffers {}
 set sides {}
 foreach entry $slices {
@@ -135,7 +138,7 @@ foreach entry $slices {
   lassign [centre [[$inst findITerm core_clk] getBBox]] pin_x pin_y
   set side [expr {$pin_x < $tap_x ? "west" : "east"}]
   if {![dict exists $sides $side]} {
-    set buffer [clock_buffer slice_clock_$side BUFx12_ASAP7_75t_L $tap_net]
+    set buffer [clock_buffer slice_clock_$side BUFx24_ASAP7_75t_L $tap_net]
     set offset [expr {($side eq "west" ? 1 : -1) * [ord::microns_to_dbu 5.0]}]
     place_beside $buffer [expr {$pin_x + $offset}] $tap_y
     dict set sides $side $buffer

@@ -207,8 +207,7 @@ if {$mode == 1} {
 
 # Hold aims 8 ps over the limit on the slice. The top's routed ECO came out
 # at +6.7 ps at FF from an aim of 8 (runs/2026-12-28-top-eco-one-route.rst),
-# under the final stage's aim of 7 ps (final_repair.tcl), whose repair then
-# routes again; the top aims at 12.
+# under the final stage's aim of 7 ps (final_vt.tcl), so the top aims at 12.
 set eco_hold_margin [dict get {rs_slice 8 rs_engine 12} $level]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)

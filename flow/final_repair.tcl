@@ -10,14 +10,15 @@ set reports $build/reports
 
 # The ECO repairs on extracted parasitics, with the nets that it changes
 # estimated from placement, and routes those nets. Where its routed result
-# still falls short of the final aim for hold or slew, late gated
-# branches' buffers move to the fastest flavour here, and the repair reads
-# the extracted parasitics of the routed layout, adds hold buffers and
-# routes only the nets that it changes, so that the clock's wires and
-# arrivals stay as extracted. hold_target is the final stage's aim
-# (final_vt.tcl); the repair aims hold_margin ps higher, for the routes of
-# its own buffers.
-set hold_target [dict get {rs_slice 2.0 rs_engine 7.0} $level]
+# leaves hold under hold_floor or a slew violator, late gated branches'
+# buffers move to the fastest flavour here, and the repair reads the
+# extracted parasitics of the routed layout, adds hold buffers and routes
+# only the nets that it changes, so that the clock's wires and arrivals
+# stay as extracted. It aims hold_margin ps high, for the routes of its own
+# buffers. The top's floor is the 5 ps that flat timing asks, since a route
+# there takes about an hour; the Vt swaps of final_vt.tcl, which change no
+# wire, take hold from there to the final aim of 7 ps.
+set hold_floor  [dict get {rs_slice 2.0 rs_engine 5.0} $level]
 set hold_margin 10.0
 
 proc slew_violators {} {
@@ -105,7 +106,7 @@ set slew_before [slew_violators]
 set summary [open $reports/7_final_repair.rpt w]
 puts $summary [format "%-32s %10.1f" "worst hold before (ps)" $hold_before]
 puts $summary [format "%-32s %10d" "slew violators before" $slew_before]
-if {$hold_before >= $hold_target && $slew_before == 0} {
+if {$hold_before >= $hold_floor && $slew_before == 0} {
   puts $summary "Nothing to repair: the database is passed on."
   close $summary
   final_keep $build/7_eco.odb $build/7_eco_after.spef 7_repair
