@@ -148,10 +148,14 @@ Interface Specification (interface).
      - low
      - APB has the lowest bank priority and the solver uses every cycle,
        so ``apb_pready`` can stay low for about 2,150 core cycles.
-     - The solver leaves the banks to APB in one cycle of every 64, and a
-       read completes within 16 ``apb_pclk`` cycles (interface 5.4).
-     - rs_engine_tb +test=errors, a bank read during a solve within 16
-       ``apb_pclk`` cycles. Passed at c6e2b80 (bank reads answered within the bound).
+     - The solver leaves the banks to APB in one cycle of every 64. A read
+       completes within 16 ``apb_pclk`` cycles, counted from its setup
+       cycle, plus one cycle and the time of the matrix load words that the
+       core takes while it waits, because a load has priority at the banks
+       (interface 5.4).
+     - rs_engine_tb +test=errors, a bank read during a solve, with no
+       matrix load, within 16 ``apb_pclk`` cycles. Passed at c6e2b80
+       (bank reads answered within the bound).
    * - R11
      - low
      - M5 is vertical, so port wires crossing the spine-side banks of a

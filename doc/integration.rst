@@ -316,8 +316,9 @@ Power Integrity Record.
 6. MBIST
 ========
 
-Memory BIST tests all 24 SRAMs with a March C- algorithm in about 1,300
-core cycles. It is run from APB as follows.
+Memory BIST tests all 24 SRAMs with a March C- algorithm and ends within
+1,400 core_clk cycles of the start write, counted to ``STATUS`` showing
+the end. It is run from APB as follows.
 
 1. Wait until ``STATUS.queue_empty`` is 1 and ``STATUS.pass_active`` and
    ``STATUS.solve_active`` are 0.

@@ -166,11 +166,13 @@ An output tile is 64 words. Output word ``w`` of output ``o`` holds
 -----------
 
 The engine frames the input stream by counting words: 64 for a tile and
-128 for a matrix load. ``s_axis_tlast`` is expected on words 63 (tile) and
-63 and 127 (matrix load). A ``s_axis_tlast`` that differs from this, or a
-``s_axis_tuser[9]`` that differs from the first word of its tile or load,
-sets ``EVENT.err_frame``. The word is processed as the count says.
-``m_axis_tlast`` is high on word 63 of every output tile.
+128 for a matrix load. A core reset restarts the count, so the first word
+taken after it is word 0 of a tile or a load. ``s_axis_tlast`` is expected
+on words 63 (tile) and 63 and 127 (matrix load). A ``s_axis_tlast`` that
+differs from this, or a ``s_axis_tuser[9]`` that differs from the first
+word of its tile or load, sets ``EVENT.err_frame``. The word is processed
+as the count says. ``m_axis_tlast`` is high on word 63 of every output
+tile.
 
 4. Jobs
 =======
@@ -194,7 +196,9 @@ Bits     Field        Meaning
 16:14    first        index of the first output (0 to 7)
 17       decode       0: ``row(o) = first + o``; 1: ``row(o) = pivot(first + o)``
 18       release      last pass of its matrix: opens the read-ahead window
-27:19    base         encode only: output strip is ``base + first + o``
+27:19    base         encode only: output strip is ``base + first + o``,
+                      modulo 512
+31:28    --           0
 40:32    span         highest strip index streamed in this pass (read-ahead window)
 95:41    --           0
 =======  ===========  ===========================================================
@@ -205,13 +209,16 @@ The solve descriptor (type 1) has these fields.
 Bits     Field        Meaning
 =======  ===========  ===========================================================
 1:0      type         1
-5:2      count        number of erased strips ``e``, 1 to 8
+5:2      count        number of erased strips ``e``, 1 to 8, and erased fields
+                      ``e`` to 7 are ignored
 8:6      --           0
 17:9     erased 0     strip index ``E_0``
 ...      ...          ...
 80:72    erased 7     strip index ``E_7``, at bits ``[9 t + 17 : 9 t + 9]``
 95:81    --           0
 =======  ===========  ===========================================================
+
+Fields marked 0 are written as 0 and ignored.
 
 Types 2 and 3, a count of 0 or above 8, an output count above ``ROWS``,
 ``first + q`` above 8, and a decode pass with ``first + q`` above the last
@@ -226,7 +233,8 @@ is dropped and sets ``EVENT.err_descriptor``.
 
 A pass starts when it is at the head of the queue, no earlier pass is
 running or draining, no solve is running or waiting, and no matrix load is
-in progress. It then accepts exactly ``tiles`` data tiles. The strip index
+in progress. A pass does not start while the first word of a load waits at
+the input. It then accepts exactly ``tiles`` data tiles. The strip index
 of each tile selects the matrix column. The first tile of a pass
 initializes the accumulators; it does not add to an earlier pass's
 results. Data words that arrive while no pass runs wait at the input, and
@@ -234,10 +242,15 @@ results. Data words that arrive while no pass runs wait at the input, and
 
 After its last tile the pass drains. Outputs ``o = 0`` to ``q - 1`` leave
 in that order, each as one 64-word tile in ascending word order. The
-output strip index is ``base + first + o`` for an encode pass and
-``E_(first + o)`` of the last solve for a decode pass. While a pass drains,
-``s_axis_tready`` is low. ``PASS_COUNT`` increments and ``EVENT.pass_done``
-is set when the last output word has been taken.
+output strip index is ``base + first + o``, modulo 512, for an encode
+pass and ``E_(first + o)`` of the last solve for a decode pass. While a
+pass drains, ``s_axis_tready`` is low. ``PASS_COUNT`` increments and
+``EVENT.pass_done`` is set when the last output word has been taken.
+
+At the end of a drain the input is not ready, so a pass at the head of the
+queue starts before a load that follows on the stream, and that load is
+dropped. To run a pass on a new matrix, the host pushes it after the first
+word of that load has been taken.
 
 A pass with ``q`` outputs and ``k`` tiles, streamed with no gaps and
 drained with ``m_axis_tready`` high, takes ``64 k + 64 q + L`` cycles from
@@ -249,33 +262,40 @@ latency given in the specification. A tile takes 64 cycles.
 
 A matrix load writes all eight banks and clears the matrix state to
 "loading". When its last word is written the matrix is valid and raw.
-The first word of a load is handled as follows.
+The outcome of a load is decided in the cycle in which its first word is
+taken, by the conditions in the following table. Where the table makes a
+load wait, the outcome is decided when the wait ends.
 
-======================================================  ================================================
+======================================================  ==================================================
 Condition at the first matrix word                      Outcome
-======================================================  ================================================
+======================================================  ==================================================
 no pass running, no solve running                       accepted
 release pass running, read-ahead window open            accepted
-solve running, or MBIST running                         ``s_axis_tready`` low until it ends, then as above
+solve running                                           the first two words are taken, then
+                                                        ``s_axis_tready`` is low until it ends, then as
+                                                        above
+MBIST running                                           ``s_axis_tready`` low until it ends, then as above
 APB bank write being made (section 5.4)                 held until it is made, at most 5 cycles, then
                                                         as above
 any other pass running or draining                      all 128 words accepted and dropped, ``err_matrix``
-======================================================  ================================================
+======================================================  ==================================================
 
 A dropped load leaves the matrix and its state as they were.
 
 4.4 Solves
 ----------
 
-A solve starts when it is at the head of the queue and no solve is
-running. It then waits until the matrix is valid and raw, no load is in
-progress, and the banks are free (no pass running, or a release pass
+A solve starts when it is at the head of the queue and no other solve
+waits or runs. It then waits until the matrix is valid and raw, no load is
+in progress, and the banks are free (no pass running, or a release pass
 running with its window open). It then runs the ``e`` elimination steps.
 While a solve waits or runs, passes behind it in the queue do not start.
 Note that a solve that reaches the head while the banks still hold a raw
 matrix starts on that matrix once the banks are free. To solve a new
 matrix, the host pushes the solve descriptor after the first word of that
-matrix's load has been sent.
+matrix's load has been sent. A load whose first word follows the last word
+of the load that a waiting solve needs with fewer than two idle cycles
+goes ahead of that solve, which then runs on the later matrix.
 
 A solve of ``e`` steps takes at most ``262 e + 24`` cycles when nothing
 else uses the banks. Each coefficient read or APB bank access made while
@@ -328,27 +348,34 @@ of 40 tiles or fewer).
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses. Accesses
-complete with no wait state, except ``BANK_CMD`` (section 5.4) and the
-first access after an APB reset (section 6). A read of
-an unmapped address returns 0 with ``apb_pslverr`` high; a write there is
-ignored with ``apb_pslverr`` high. Write-only registers read as 0, and
-writes to read-only registers are ignored, both without an error.
-``apb_paddr[1:0]`` and ``apb_pprot`` are ignored. ``apb_pstrb`` selects the
-bytes written in read-write registers. Action registers act on any write,
-and ``DESC2`` keeps the written value also when its push is refused.
+complete with no wait state, except a write to ``BANK_CMD`` (section 5.4)
+and the first access after an APB reset (section 6). A read returns the
+register as it stood at the end of its setup cycle. A read of an unmapped
+address returns 0 with ``apb_pslverr`` high, and a write there is ignored
+with ``apb_pslverr`` high. Write-only registers read as 0, and writes to
+read-only registers are ignored, both without an error. A read of
+``BANK_CMD`` returns 0 with no wait state. Bits that the tables do not
+name read as 0 and ignore writes. ``apb_paddr[1:0]`` and ``apb_pprot`` are
+ignored. ``apb_pstrb`` selects the bytes written in RW and RW1C registers.
+Action registers act on any write, and ``DESC2`` keeps the written value
+also when its push is refused.
+
+An APB reset sets every register to 0 except ``ID``, and ``STATUS`` shows
+the live state. ``MBIST_RESULT`` is cleared by an APB reset and kept by a
+core reset.
 
 The registers are listed in the following table.
 
-=======  ================  ======  ===================================================
+=======  ================  ======  ==========================================================
 Offset   Name              Access  Function
-=======  ================  ======  ===================================================
+=======  ================  ======  ==========================================================
 0x000    ID                RO      0x5253_0100 + ROWS
 0x004    CTRL              WO      bit 0: solve_abort (action)
 0x008    STATUS            RO      state (section 5.2)
 0x00C    EVENT             RW1C    sticky events and errors (section 5.3)
 0x010    IRQ_ENABLE        RW      enables for EVENT bits, same positions
-0x014    PASS_COUNT        RO      [15:0] passes completed since the core reset
-0x018    SOLVE_COUNT       RO      [15:0] solves completed since the core reset
+0x014    PASS_COUNT        RO      [15:0] passes completed since the last core or APB reset
+0x018    SOLVE_COUNT       RO      [15:0] solves completed since the last core or APB reset
 0x020    DESC0             RW      descriptor bits 31:0
 0x024    DESC1             RW      descriptor bits 63:32
 0x028    DESC2             RW      descriptor bits 95:64; a write pushes (action)
@@ -360,7 +387,7 @@ Offset   Name              Access  Function
 0x04C    BANK_CMD          WO      bit 0: 0 read, 1 write (action, with wait states)
 0x050    BANK_RDATA_LO     RO      bank read data 31:0
 0x054    BANK_RDATA_HI     RO      bank read data 63:32
-=======  ================  ======  ===================================================
+=======  ================  ======  ==========================================================
 
 ``apb_irq`` is high while any bit of ``EVENT & IRQ_ENABLE`` is set.
 
@@ -386,8 +413,11 @@ Bit   Field             Meaning
 5.3 EVENT
 ---------
 
-EVENT bits are set by the events below and cleared by writing 1. An event
-that occurs in the cycle of the clearing write stays set.
+EVENT bits are set by the events below and cleared by writing 1. A core
+event sets its EVENT bit, and a completed pass or solve is counted in
+``PASS_COUNT`` or ``SOLVE_COUNT``, within 8 ``apb_pclk`` cycles of the
+core cycle in which it occurs. An event whose bit is set in the cycle of
+the clearing write stays set.
 
 ====  ==================  ===============================================
 Bit   Field               Set when
@@ -410,19 +440,28 @@ Bit   Field               Set when
 
 ``BANK_CMD`` reads or writes the 64-bit word ``BANK_ADDR`` of the matrix
 bank it names. The transfer holds ``apb_pready`` low until the core has
-made the access. A read completes within 16 ``apb_pclk`` cycles, also
-while a solve runs, because the solver leaves the banks to APB in one
-cycle of every 64. A write is refused with ``apb_pslverr`` high, and the
-bank is left unchanged, while a matrix load or a solve waits or runs, or a
-pass runs or drains. A write that is made sets the matrix state to
-invalid. No pass, matrix load or elimination starts while the core makes
-it. A matrix load held by the write waits at most 5 core_clk cycles, so
-with its words sent without gaps its third word is taken at most 7 cycles
-after its first. A load whose first word is already waiting when the write
-reaches the core refuses the write and waits at most 1 cycle, so its third
-word is taken at most 3 cycles after its first. Any ``BANK_CMD`` access
-while the core is in reset completes with ``apb_pslverr`` high. An access
-during MBIST waits until MBIST ends.
+made the access. A read completes within 16 ``apb_pclk`` cycles, counted
+from its setup cycle, plus one cycle and the time of the matrix load words
+that the core takes while it waits, because a load has priority at the
+banks. The bound holds while a solve runs, because the solver leaves the
+banks to APB in one cycle of every 64. A read while a solve runs returns
+the word as stored at that moment, which may hold some steps of the
+elimination and not others.
+
+A write is made or refused within the same bound. It is refused with
+``apb_pslverr`` high, and the bank is left unchanged, while a matrix load
+or a solve waits or runs, or a pass runs or drains. A write that is made
+sets the matrix state to invalid. No pass, matrix load or elimination
+starts while the core makes it. A matrix load held by the write waits at
+most 5 core_clk cycles, so with its words sent without gaps its third word
+is taken at most 7 cycles after its first. A load whose first word is
+already waiting when the write reaches the core refuses the write and
+waits at most 1 cycle, so its third word is taken at most 3 cycles after
+its first.
+
+A bank read or write requested while the core is in reset completes with
+``apb_pslverr`` high, and one requested during MBIST waits until MBIST
+ends.
 
 5.5 Descriptor push
 -------------------
@@ -430,16 +469,18 @@ during MBIST waits until MBIST ends.
 A write to ``DESC2`` pushes when the queue has room and the core is out of
 reset. A push to a full queue is dropped with ``apb_pslverr`` high and
 ``EVENT.err_queue`` set. A push while ``STATUS.core_reset`` is set is
-dropped with ``apb_pslverr`` high.
+dropped with ``apb_pslverr`` high and does not set ``err_queue``.
 
 5.6 MBIST
 ---------
 
 A write of 1 to ``MBIST_CTRL.start`` requests a memory test of all 24
 SRAMs. The core starts it only if the queue is empty and no pass, drain,
-matrix load or solve is active; otherwise it sets ``EVENT.err_mbist`` and
-nothing else changes. While MBIST runs, ``s_axis_tready`` is low and the
-queue does not advance. At the end the matrix state is invalid, the
+matrix load, solve or MBIST is active. Otherwise it sets
+``EVENT.err_mbist`` and nothing else changes. While MBIST runs,
+``s_axis_tready`` is low and the queue does not advance. A test ends
+within 1,400 ``core_clk`` cycles of the start write, counted to ``STATUS``
+showing the end. At the end the matrix state is invalid, the
 accumulators hold no results, ``MBIST_RESULT`` shows one fail bit per SRAM
 with bit 31 set, and ``EVENT.mbist_done`` is set. Bit ``4 s + b`` is bank
 ``b`` of slice ``s`` (``b`` = 0 to 3), and bit ``16 + r`` is matrix bank
@@ -452,19 +493,23 @@ Each domain has its own reset, which is sampled through a synchronizer in
 its domain, so its clock must run while the reset is asserted. Assertion
 and release both take effect two to three cycles after the pin changes.
 The minimum length of each reset, in cycles of both clocks, is given in
-the specification.
+the specification. The outcome of each reset is given in the following
+table.
 
 ======================  ================================================================
 Reset                   Outcome
 ======================  ================================================================
-core_rst_n alone        every job, load, drain and MBIST is abandoned; the matrix is
-                        invalid; both sides of the queue are emptied; counters are 0;
-                        ``s_axis_tready`` and ``m_axis_tvalid`` are low; APB registers
-                        keep their values and ``STATUS.core_reset`` is set
-apb_presetn alone       APB registers take their reset values; queued descriptors that
-                        the core has not taken are dropped; jobs already taken run on
-                        and their events are lost; ``apb_pready`` is low
-both                    as both rows above
+core_rst_n alone        Every job, load, drain and MBIST is abandoned, and the matrix
+                        is invalid. Both sides of the queue are emptied, and
+                        ``PASS_COUNT`` and ``SOLVE_COUNT`` are 0. ``s_axis_tready``
+                        and ``m_axis_tvalid`` are low. The other APB registers keep
+                        their values, and ``STATUS.core_reset`` is set.
+apb_presetn alone       The APB registers, ``PASS_COUNT`` and ``SOLVE_COUNT``
+                        included, take their reset values. Queued descriptors that
+                        the core has not taken are dropped. Jobs already taken run
+                        on, and their events until the APB logic leaves reset are
+                        lost. ``apb_pready`` is low.
+both                    As both rows above.
 ======================  ================================================================
 
 After a reset ends, the first transfer on each port behaves as in any

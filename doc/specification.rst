@@ -600,10 +600,15 @@ Memory BIST covers all 24 SRAMs with March C- (up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, up r0), which takes 10 cycles per address. Each
 slice tests its four banks in parallel in 640 cycles, and the solver's
 engine tests the eight matrix banks in parallel in 1,280 cycles, at the
-same time as the slices. A test therefore lasts about 1,300 core cycles.
-The start rules, the result layout and the state left behind are those of
-the interface specification, section 5.6. The MBIST logic is kept in the
-final netlist and is simulated there.
+same time as the slices. The start write reaches the engines within 6
+core_clk cycles of its end, the last read is compared 2 cycles after the
+test, and the end reaches ``STATUS`` within 2 core_clk and 3 apb_pclk
+cycles, which makes at most 1,290 core_clk and 3 apb_pclk cycles, or 1,323
+core_clk cycles. A test therefore ends within 1,400 core_clk cycles of the
+start write, counted to ``STATUS`` showing the end. The start rules, the
+result layout and the state left behind are those of the interface
+specification, section 5.6. The MBIST logic is kept in the final netlist
+and is simulated there.
 
 8. Floorplan
 ============
@@ -785,8 +790,9 @@ scan_*          shift     5 ns          5 ns          4.97 ns
 The time left in the block is the period less the external delay and the
 28 ps setup uncertainty. It covers the clock latency of the port register,
 its clock-to-output or setup time, and the wire to the pin. core_rst_n
-and apb_presetn, which pass through reset synchronizers, are constrained
-at half the period of their clock.
+and apb_presetn change at any time and are sampled only by their reset
+synchronizers, so each is given 937 ps from the pin to its synchronizer,
+with no hold check.
 
 The minimum input and output delays are 0 ps, from the clock's mean
 arrival at the registers. A stream input reaches its two capture
