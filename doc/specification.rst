@@ -906,6 +906,11 @@ Module          Change                                      Reason
 ==============  ==========================================  =====================================
 rs_egress       output gate opens on a stored word, and     global route of the top: -53.3 ps at
                 ``m_axis_tready`` selects the load          ``u_egress.u_out_gate.u_icg/ENA``
+rs_sequencer    the read-ahead fill takes its erased-strip  a release pass filled its buffer by
+                rule from the release pass as taken, not    the rule of the descriptor queued
+                from the head of the queue                  behind it, so window tiles after the
+                                                            next load added nothing (bench run
+                                                            window, release pass cases)
 ==============  ==========================================  =====================================
 
 

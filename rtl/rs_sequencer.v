@@ -134,6 +134,7 @@ module rs_sequencer #(
   reg  [1:0]  pass_state;
   reg         pass_discard;
   reg         pass_release;
+  reg         pass_decode;
   reg  [9:0]  tiles_left;
   reg         first_tile_pending;
   reg         tile_first;
@@ -275,7 +276,9 @@ module rs_sequencer #(
   assign pass_tiles   = {1'b0, desc_tiles} + 10'd1;
   assign fill_start   = pass_take & desc_release & ~discard;
   assign fill_span    = desc_span;
-  assign fill_exclude = desc_decode;
+  // The fill runs on after the pass has left the queue, whose head then
+  // holds the next descriptor, so its rule comes from the pass as taken.
+  assign fill_exclude = pass_take ? desc_decode : pass_decode;
 
   // labels and row map of the outputs
   wire [3*ROWS-1:0] row_select_next;
@@ -318,6 +321,7 @@ module rs_sequencer #(
       output_strips  <= output_strips_next;
       output_indexes <= output_indexes_next;
       output_last    <= desc_outputs[1:0];
+      pass_decode    <= desc_decode;
     end
   end
 

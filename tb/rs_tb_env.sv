@@ -2212,6 +2212,145 @@ package rs_tb_env_pkg;
     endtask
 
     // ========================================================================
+    // release_queue: the fill rule belongs to the release pass
+    // ========================================================================
+
+    // The buffer fills while the next descriptor is already at the head of
+    // the queue, where bit 17 of a solve is bit 8 of E_0. Each case puts a
+    // descriptor there whose bit 17 differs from the release pass's decode
+    // bit. Its window tiles come after the next load or solve has begun and
+    // are in the buffer only under the release pass's rule. Until that
+    // descriptor is queued, the release pass waits behind a solve or behind
+    // a pass whose outputs are held.
+
+    // The solve ahead of the release pass must still run once the
+    // descriptor behind that pass is queued. STATUS lags the core by its
+    // synchronizers, so it is read four cycles after the push.
+    task expect_solve_ahead(int gate, string what);
+      bit [31:0] status;
+      wait_gate_open(gate, 20000, {what, " push"});
+      wait_apb(4);
+      apb_read(REG_STATUS, status);
+      if (!status[ST_SOLVE_ACTIVE]) fail({"bench setup: the solve ahead ended before the ", what, " was queued"});
+    endtask
+
+    // end of the output hold
+    task release_outputs(int gate, string what);
+      wait_gate_open(gate, 40000, {what, " push"});
+      ready_hold_low = 1'b0;
+    endtask
+
+    task test_release_queue();
+      int strips[$];
+      int early[$];
+      int late[$];
+      int one[$];
+      int erased [8];
+      int load_gate;
+      int behind_gate;
+
+      // Decode release pass behind the solve of its matrix, with an encode
+      // pass for the next matrix behind it. The buffer holds strips 100 down
+      // to 59 without 90 and 80.
+      model.stage_cauchy(95, 6);
+      load_gate = new_gate();
+      void'(matrix_send(1'b1, 0, FRAME_OK, 0, load_gate));
+      erased = '{90, 80, 0, 0, 0, 0, 0, 0};
+      void'(solve_queue(2, erased, load_gate));
+      pass_open(5, 1, 0, 1'b1, 1'b1, 0, 100, rand32());
+      pass_tile(99);
+      model.stage_cauchy(30, 3);
+      void'(matrix_send(1'b1));
+      late = {100, 61, 60, 59};
+      foreach (late[i]) pass_tile(late[i]);
+      pass_close();
+      pass_open(1, 1, 0, 1'b0, 1'b0, 30, 29, rand32());
+      behind_gate = cur_gate;
+      pass_tile(5);
+      pass_close();
+      expect_solve_ahead(behind_gate, "encode pass behind the decode release pass");
+      check_idle("encode pass behind a decode release pass", 100000);
+
+      // 95+6 stripe with strips 90 and 80 erased, one pass for each. The
+      // solve of the next stripe, E_0 = 85, waits behind the release pass,
+      // and the 39 window tiles of strips 99 down to 59 follow the load.
+      model.make_codeword(rand32(), 95, 6);
+      model.stage_cauchy(95, 6);
+      load_and_wait("95+6");
+      solve_and_wait(2, erased, "95+6");
+      survivors(strips, 101, erased, 2);
+      early.delete();
+      late.delete();
+      foreach (strips[i]) begin
+        if (strips[i] >= 59 && strips[i] <= 99) late.push_back(strips[i]);
+        else early.push_back(strips[i]);
+      end
+      if (late.size() != 99 - first_window_boundary(99)) fail("bench setup: window tiles of the 95+6 stripe");
+      shuffle(early);
+      shuffle(late);
+      ready_hold_low = 1'b1;
+      run_pass(strips, 1, 0, 1'b1, 1'b0, 0, 100, model.code_seed, 0, 1'b1);
+      pass_open(99, 1, 1, 1'b1, 1'b1, 0, 100, model.code_seed, 0, 1'b1);
+      foreach (early[i]) pass_tile(early[i]);
+      model.stage_cauchy(95, 6);
+      void'(matrix_send(1'b1));
+      erased = '{85, 70, 0, 0, 0, 0, 0, 0};
+      behind_gate = new_gate();
+      void'(solve_queue(2, erased, 0, behind_gate));
+      foreach (late[i]) pass_tile(late[i]);
+      pass_close();
+      survivors(strips, 101, erased, 2);
+      shuffle(strips);
+      decode_all(strips, 2, 100, model.code_seed, 1'b0, 1'b1);
+      release_outputs(behind_gate, "solve behind the decode release pass");
+      check_idle("solve behind a decode release pass", 100000);
+
+      // Encode release pass after the solve of 85 and 70, with a decode pass
+      // behind it. The buffer holds strips 94 down to 55 with both.
+      model.stage_cauchy(95, 6);
+      load_and_wait("95+6 raw");
+      ready_hold_low = 1'b1;
+      one = {10};
+      run_pass(one, 1, 0, 1'b0, 1'b0, 95, 10, rand32());
+      pass_open(5, 1, 1, 1'b0, 1'b1, 95, 94, rand32());
+      pass_tile(94);
+      model.stage_cauchy(30, 3);
+      void'(matrix_send(1'b1));
+      late = {85, 70, 55, 93};
+      foreach (late[i]) pass_tile(late[i]);
+      pass_close();
+      // finds the raw matrix of the load and is discarded
+      pass_open(1, 1, 0, 1'b1, 1'b0, 0, 4, rand32());
+      behind_gate = cur_gate;
+      pass_tile(4);
+      pass_close();
+      release_outputs(behind_gate, "decode pass behind the encode release pass");
+      check_idle("decode pass behind an encode release pass", 100000);
+
+      // Encode release pass after the solve of 290 and 280, with a solve of
+      // the same matrix behind it, E_0 = 301. The solve starts as the window
+      // opens, and strips 290 and 280 come last.
+      model.stage_cauchy(300, 4);
+      load_and_wait("300+4");
+      erased = '{290, 280, 0, 0, 0, 0, 0, 0};
+      solve_and_wait(2, erased, "300+4");
+      model.stage_cauchy(300, 4);
+      load_and_wait("300+4 raw");
+      ready_hold_low = 1'b1;
+      one = {10};
+      run_pass(one, 1, 0, 1'b0, 1'b0, 300, 10, rand32());
+      late = {299, 298, 260, 290, 280};
+      run_pass(late, 1, 0, 1'b0, 1'b1, 300, 299, rand32());
+      erased = '{301, 270, 0, 0, 0, 0, 0, 0};
+      behind_gate = new_gate();
+      void'(solve_queue(2, erased, 0, behind_gate));
+      strips = {3, 299, 303};
+      run_pass(strips, 2, 0, 1'b1, 1'b0, 0, 303, rand32());
+      release_outputs(behind_gate, "solve behind the encode release pass");
+      check_idle("solve behind an encode release pass", 100000);
+    endtask
+
+    // ========================================================================
     // mbist (R6)
     // ========================================================================
 
@@ -2771,17 +2910,21 @@ package rs_tb_env_pkg;
         end
       join_none
       case (test_name)
-        "encode":       test_encode();
-        "decode":       test_decode();
-        "workload":     test_workload();
-        "backpressure": test_backpressure();
-        "errors":       test_errors();
-        "window":       test_window();
-        "mbist":        test_mbist();
-        "reset_core":   test_resets(0);
-        "reset_apb":    test_resets(1);
-        "reset_both":   test_resets(2);
-        default:        fail({"unknown test ", test_name});
+        "encode":        test_encode();
+        "decode":        test_decode();
+        "workload":      test_workload();
+        "backpressure":  test_backpressure();
+        "errors":        test_errors();
+        "window":        begin
+          test_window();
+          test_release_queue();
+        end
+        "release_queue": test_release_queue();
+        "mbist":         test_mbist();
+        "reset_core":    test_resets(0);
+        "reset_apb":     test_resets(1);
+        "reset_both":    test_resets(2);
+        default:         fail({"unknown test ", test_name});
       endcase
       check_idle("end of run");
       finish_run();
