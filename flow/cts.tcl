@@ -109,7 +109,10 @@ if {$level eq "rs_engine" && $phase eq "wires"} {
 # runs in a session of its own, up to six, until one finds no slow net.
 # Only the first round splits: splits in later rounds went on up the
 # ingress trees, whose nets span the spine, and made their registers
-# 100 ps later than the rest. Later rounds size drivers up.
+# 100 ps later than the rest. Later rounds size drivers up, and give a
+# gated tree's root net a level more where the first round's splits and
+# the repeaters below left it slow (flow/cts_levels.tcl). A split there
+# hangs its copy on the clock gate, which then read 134 ps at SS.
 #
 # A clock gate of one register group drives the root buffer of its tree,
 # which the tree builder puts at the group's middle: from ICGx1, the
@@ -122,9 +125,12 @@ if {$level eq "rs_engine"} {
   set resized [size_slow_clock_drivers core_clk 45.0 {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
   incr resized [size_slow_clock_drivers core_clk 45.0 {ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R}]
   estimate_parasitics -placement
-  set split {}
   if {$round == 0} {
     set split [split_slow_clock_nets core_clk 45.0 0]
+  } else {
+    source flow/cts_balance.tcl
+    source flow/cts_levels.tcl
+    set split [level_slow_roots core_clk 45.0]
   }
   utl::info FLW 343 [format "Slow clock nets, round %d: %d drivers sized up, %d nets split." \
     $round $resized [llength $split]]

@@ -68,6 +68,9 @@ proc level_split_net {net} {
   lassign [load_halves $loads] axis low high
   foreach members [list $low $high] {
     set name   "clock_level_[incr ::clock_level_count]"
+    while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      set name "clock_level_[incr ::clock_level_count]"
+    }
     set buffer [clock_buffer $name [[$driver getMaster] getName] $net]
     set output [[$buffer findITerm Y] getNet]
     foreach iterm $members {
@@ -109,6 +112,36 @@ proc level_wide_trees {limit} {
     utl::info FLW 361 [format "%s: %d last nets up to %.0f um wide, a level more." \
       [$root getName] [llength $last] [expr {$widest / double([ord::microns_to_dbu 1])}]]
     lappend changed [$root getName]
+  }
+  return $changed
+}
+
+# Root nets of gated trees, driven by a buffer on a clock gate, whose
+# slowest load exceeds the limit (ps) get the level too. Splits and
+# repeaters below hang their buffers on the root net. Returns the names
+# of the nets that changed.
+proc level_slow_roots {port limit} {
+  set changed {}
+  foreach net [lrange [clock_nets $port] 1 end] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL" ||
+        ![string match ICG* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} {
+      continue
+    }
+    set slews [clock_load_slews $net]
+    if {[dict size $slews] < 2} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[dict values $slews]]
+    if {$worst > $limit} {
+      utl::info FLW 362 [format "%s: %.1f ps at its slowest load, a level more." [$net getName] $worst]
+      level_split_net $net
+      lappend changed [$net getName]
+    }
   }
   return $changed
 }
