@@ -76,6 +76,8 @@ rs_engine   6dfc355    eco       +19.6   0            +6.7       --          0  
 rs_engine   f6ba884    cts       +21.4   0            +2.0       --          --      9,054      2026-12-28-top-tree-levels.rst
 rs_engine   f6ba884    route     +17.6   0            -3.7       0           0       9,072      2026-12-28-top-tree-levels.rst
 rs_engine   f6ba884    eco       +20.6   0            +6.0       --          0       --         2026-12-28-top-tree-levels.rst
+rs_engine   bcfb481    route     -24.8   -507.8       -14.0      --          0       --         2026-12-28-fill-rule-layout.rst
+rs_engine   bcfb481    signoff   +21.1   0            +7.7       --          0       9,244      2026-12-28-fill-rule-layout.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

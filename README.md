@@ -27,9 +27,34 @@ same under the release bars (`signoff run signoff/<level>.toml
 --release`). The commit that states it is the one that carries this
 README; it changes only documents, `signoff/pending` and
 `runs/signoff.csv` against e23fc40. The RTL is frozen at commit 4412629
-(doc/specification.rst, section 13), and changed once since, for a
-report: the egress output gate no longer takes `m_axis_tready` into its
-enable. The top outline is 353.214 x 235.44 um, a die area of 83,161 um2
+(doc/specification.rst, section 13). Release 1.0's RTL holds one change
+since, for a report: the egress output gate no longer takes
+`m_axis_tready` into its enable.
+
+**The read-ahead fill mend is not in a signed-off layout.** Since release
+1.0 the RTL changed once more, for a failing test (bcfb481): the
+read-ahead buffer's fill keeps the release pass's erased-strip rule. In
+release 1.0's RTL a release pass with a job of the other kind queued
+behind it fills its buffer by that job's rule, so window tiles after the
+next load add nothing and its outputs are wrong; the bench's window run
+now has cases for it, which fail on 1.0's RTL and pass on bcfb481's.
+`make signoff` at bcfb481 (runs/2026-12-28-fill-rule-layout.rst, 14,728
+s, from a build folder emptied at the start) built the layout with the
+mend: `SIGNOFF PASS rs_slice` (the slice's layout is unchanged, and passes
+`--release` too), but `SIGNOFF FAIL rs_engine` on clock slew at TT (74.7
+ps at a read-ahead buffer register's clock pin, 6 register pins over 60
+ps) and on the recorded wire length, and the top's final report fails on
+tree pins over 60 ps at SS, TT and FF (77.6, 74.7 and 74.6 ps). Every
+other own check passed on it: scan shift at both levels, the reset check,
+flat timing (hold at FF +10.2 ps), the views check and MBIST on the whole
+engine. Its top reads setup +21.1 ps at SS and hold +7.7 ps, 133.45 mW in
+the virus window and 53,229 cells. The three misses stand in
+`signoff/pending`. Commit 9e28314 mends the slow ingress stage-1 tree at
+the tree stage (worst tree pin 50.4 ps there, against 72.3 ps in that
+run) and is not yet routed; the read-ahead buffer leaf that fails at TT is
+not shown to be mended by it. Until a layout with the mend passes, the
+signed-off layout is release 1.0's, without the mend; no ECO script or
+patch is involved, and `make` at e23fc40 rebuilds release 1.0. The top outline is 353.214 x 235.44 um, a die area of 83,161 um2
 (goal at most 83,170), and the slice's 132.3 x 111.24 um (14,717 um2,
 goal at most 14,720).
 
@@ -134,9 +159,12 @@ Closed:
 
 Open:
 
+- A signed-off layout with the read-ahead fill mend (above): the top's
+  clock slew at TT (sign-off) and its tree pins at SS, TT and FF (own
+  bar), with the rows of `signoff/pending`.
 - The items under "Open items and known weaknesses" below; none is a
-  sign-off miss of release 1.0. `signoff/pending` holds one row, the
-  top's tree-pin slew at SS under the final report's new bar.
+  sign-off miss of release 1.0, whose top misses the final report's
+  tree-pin bar at SS (63.9 ps, 9 pins).
 - Release 1.1's open targets: the routed register spread (70.5 ps at SS
   on trial R, target 60), two slice branch tree pins at 61.0 and 60.7 ps
   at SS, the ECO's hold result against the final stage's aim (+6.0
