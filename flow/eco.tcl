@@ -5,6 +5,8 @@
 source flow/common.tcl
 source flow/cts_reports.tcl
 source flow/final_route.tcl
+source flow/cts_repeaters.tcl
+source flow/eco_clock.tcl
 
 set reports $build/reports
 
@@ -85,6 +87,12 @@ proc eco_reports {mode} {
   timing_summary $reports/7_eco_after.rpt "Routed, extracted, after the ECO"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_after_drv.rpt
   port_register_report $reports/7_eco_ports_after.rpt core_clk [expr {0.05 * 937}]
+  set clock_reports {}
+  if {$mode == 2} {
+    clock_slew_report $reports/7_eco_clock_after.rpt core_clk 60.0 \
+      "Clock network slew after the ECO: routed, extracted, worst of the loaded corners"
+    set clock_reports {7_eco_clock 7_eco_clock_after}
+  }
 
   set drc_report [expr {$mode == 1 ? "$reports/7_eco_drc.rpt" : "$reports/7_final_eco_drc.rpt"}]
   set violations 0
@@ -95,7 +103,7 @@ proc eco_reports {mode} {
   puts $summary [format "%-24s %10d" "DRC violations" $violations]
   close $summary
 
-  foreach report {7_eco_before 7_eco_repaired 7_eco_after 7_eco_ports_after 7_eco_summary} {
+  foreach report [list 7_eco_before 7_eco_repaired 7_eco_after 7_eco_ports_after {*}$clock_reports 7_eco_summary] {
     puts [read [open $reports/$report.rpt]]
   }
 }
@@ -178,6 +186,14 @@ if {$mode == 1} {
   set hold_buffers 2
   timing_summary $reports/7_eco_kept.rpt "Routed, extracted parasitics read back"
 
+  # Clock nets with a load over the trigger get repeaters
+  # (flow/eco_clock.tcl), which the repair below times and the route
+  # below routes with its own edits.
+  set clock_trigger 55.0
+  clock_slew_report $reports/7_eco_clock_before.rpt core_clk 60.0 \
+    "Clock network slew before the ECO: routed, extracted, worst of the loaded corners"
+  set clock_plans [eco_clock::plans core_clk $clock_trigger]
+
   # The route stage repairs with margins for the change to extracted
   # parasitics. Where the routed layout holds setup at 5 ps at every corner
   # (the flat timing's bar), hold at the final stage's aim (final_repair.tcl)
@@ -192,15 +208,18 @@ if {$mode == 1} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set violators [regexp -all -line {\(VIOLATED\)} $text]
   set hold_floor [dict get {rs_slice 2.0 rs_engine 7.0} $level]
-  if {$worst_setup >= 5.0 && $worst_hold >= $hold_floor && $violators == 0} {
+  if {$worst_setup >= 5.0 && $worst_hold >= $hold_floor && $violators == 0 && [llength $clock_plans] == 0} {
     file copy -force $build/6_route.odb $build/7_eco.odb
     timing_summary $reports/7_eco_repaired.rpt "Nothing repaired: the routed layout, extracted"
     set summary [open $reports/7_eco_summary.rpt w]
     puts $summary [format "%-24s %10d" "cells added" 0]
     puts $summary [format "%-24s %10d" "nets touched" 0]
     close $summary
-    utl::info FLW 513 [format "Routed setup %.1f ps, hold %.1f ps, %d slew or load violations: nothing to repair, the routed database is kept." \
-      $worst_setup $worst_hold $violators]
+    set handle [open $reports/7_eco_clock.rpt w]
+    puts $handle "No tree net over $clock_trigger ps: no repeaters."
+    close $handle
+    utl::info FLW 513 [format "Routed setup %.1f ps, hold %.1f ps, %d slew or load violations, no clock net over %.0f ps: nothing to repair, the routed database is kept." \
+      $worst_setup $worst_hold $violators $clock_trigger]
     exit
   }
 }
@@ -209,6 +228,10 @@ if {$mode == 1} {
 # at +6.7 ps at FF from an aim of 8 (runs/2026-12-28-top-eco-one-route.rst),
 # under the final stage's aim of 7 ps (final_vt.tcl), so the top aims at 12.
 set eco_hold_margin [dict get {rs_slice 8 rs_engine 12} $level]
+if {$mode == 2} {
+  set repeaters [eco_clock::repeat $clock_plans $reports/7_eco_clock.rpt]
+  utl::info FLW 514 "$repeaters clock repeaters on [llength $clock_plans] nets."
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffers
