@@ -292,12 +292,16 @@ if {$mode == 1} {
   detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
   write_db $build/7_eco.odb
 } else {
-  # Every touched net loses its wires, so that it gets fresh guides, and
-  # only those nets are routed again. A route that stops at pins without
-  # access (DRT-1231) ends the session, and final_step starts a new one
-  # with those pins' nets taken off too.
+  # Every touched net loses its wires and gets fresh guides from the
+  # incremental global route. Every other signal net loses its wires too
+  # and is routed again on the guides that the route stage left in the
+  # database, in one attempt. Routes that kept the untouched nets' wires
+  # stopped at pins without access (DRT-1231) on nets that the ECO did not
+  # touch, each attempt at a new pin: three of three attempts at e2f1cd5
+  # (the third 38 minutes in), two of three on trial P and one of two at
+  # bcfb481 (runs/2026-12-29-top-clock-eco.rst).
   final_route_or_keep $touched eco $reports/7_eco_summary.rpt $build/6_route.odb \
-    $build/7_eco_before.spef 7_eco "the routed database is passed on unrepaired"
+    $build/7_eco_before.spef 7_eco "the routed database is passed on unrepaired" 1 1
   write_db $build/7_eco.odb
   exit
 }

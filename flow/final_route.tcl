@@ -105,13 +105,29 @@ proc final_pin_net {pin_name} {
 # (cfed0cb), where a new session with the same nets taken off had routed
 # clean. So the nets of those pins are kept in ::final_access_nets and the
 # step runs again in a new session.
-proc final_route_nets {touched step} {
+#
+# With every set, each signal net loses its wires, and those that the step
+# did not touch are routed again on the guides that the database holds.
+proc final_route_nets {touched step {every 0}} {
   global reports
   set block [ord::get_db_block]
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  if {$every} {
+    set kept 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {[llength [$net getGuides]] == 0} {
+          return "net [$net getName] has no guides to be routed again on"
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr kept
+      }
+    }
+    utl::info FLW 806 "The $step step routes [dict size $touched] touched nets and $kept others again on their guides."
   }
   if {[info exists ::env(FINAL_ROUTE_EXTRA)]} {
     foreach name $::env(FINAL_ROUTE_EXTRA) {
@@ -162,9 +178,9 @@ proc final_route_nets {touched step} {
 # or on the last attempt, the step's input database and parasitics pass
 # on as its output, the step's report and the log say why. Either way the
 # session ends.
-proc final_route_or_keep {touched step report odb spef to kept {attempts 3}} {
+proc final_route_or_keep {touched step report odb spef to kept {attempts 3} {every 0}} {
   global build
-  set failure [final_route_nets $touched $step]
+  set failure [final_route_nets $touched $step $every]
   if {$failure eq ""} {
     return
   }
