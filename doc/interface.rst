@@ -247,10 +247,10 @@ pass and ``E_(first + o)`` of the last solve for a decode pass. While a
 pass drains, ``s_axis_tready`` is low. ``PASS_COUNT`` increments and
 ``EVENT.pass_done`` is set when the last output word has been taken.
 
-At the end of a drain the input is not ready, so a pass at the head of the
-queue starts before a load that follows on the stream, and that load is
-dropped. To run a pass on a new matrix, the host pushes it after the first
-word of that load has been taken.
+At the end of a drain or of MBIST the input is not ready, so a pass at the
+head of the queue starts before a load that follows on the stream, and that
+load is dropped. To run a pass on a new matrix, the host pushes it after
+the first word of that load has been taken.
 
 A pass with ``q`` outputs and ``k`` tiles, streamed with no gaps and
 drained with ``m_axis_tready`` high, takes ``64 k + 64 q + L`` cycles from
