@@ -35,7 +35,7 @@ die area (um2)                     83,161                  14,717               
 signal layers                      M1 to M7                M1 to M6                T, S
 power-only layers                  M8, M9                  --                      T
 supply pins                        M9                      M6                      T, S
-standard cells placed              56,132                  26,807                  TS, SS
+standard cells placed              53,144                  26,807                  TS, SS
 =================================  ======================  ======================  ======
 
 The LEF of each level carries obstructions over every layer that it
@@ -87,8 +87,8 @@ so the chip's tree must reach the router's registers at the same time.
 =====================  ========================  ========  ========  ======
 Clock at registers     SS (ps)                   TT (ps)   FF (ps)   Source
 =====================  ========================  ========  ========  ======
-rs_engine core_clk     447.0 (403.2 to 511.7)    332.6     267.2     TR
-rs_engine apb_clk      159.9 (146.5 to 175.3)    115.8     91.6      TR
+rs_engine core_clk     502.2 (469.5 to 543.9)    373.7     299.9     TR
+rs_engine apb_clk      170.6 (167.8 to 174.4)    123.2     97.1      TR
 rs_slice alone         249.2 (224.5 to 280.1)    180.5     141.8     SR
 =====================  ========================  ========  ========  ======
 
@@ -289,9 +289,9 @@ an estimate, since each SRAM counts at the specification's figure
 ==================================  ===========  ======
 Item                                Value        Source
 ==================================  ===========  ======
-top with slices, virus load at TT   134.4 mW     TS
-the same at 1.25 times              168.0 mW     TS
-supply current at 1.25 times        240.0 mA     TS
+top with slices, virus load at TT   133.42 mW    TS
+the same at 1.25 times              166.77 mW    TS
+supply current at 1.25 times        238.2 mA     TS
 one slice alone, virus load at TT   25.46 mW     SS
 ==================================  ===========  ======
 
@@ -400,29 +400,28 @@ The results on the current layouts are given in the following table.
 =========  ==================================================  ==================================================  ======
 Check      rs_engine                                           rs_slice                                            Source
 =========  ==================================================  ==================================================  ======
-netlist    28 ports, 1,176 bits, 56,144 instances              17 ports, 345 bits, 26,811 instances                V
+netlist    28 ports, 1,176 bits, 53,156 instances              17 ports, 345 bits, 26,811 instances                V
 LEF        353.214 x 235.44 um, pins equal the netlist's       132.3 x 111.24 um, pins equal the netlist's         V
 Liberty    pins equal the netlist's at ss, tt and ff           pins equal the netlist's at ss, tt and ff           V
-SPEF       every loaded driver annotated, 456 drivers          every loaded driver annotated, 43 drivers           V
+SPEF       every loaded driver annotated, 483 drivers          every loaded driver annotated, 43 drivers           V
            without load                                        without load
 SDC        func and shift read, clocks apb_clk, core_clk       func and shift read, clock core_clk                 V
-GDS        top rs_engine, 180 structures, rs_slice with        top rs_slice, 114 structures                        V
+GDS        top rs_engine, 176 structures, rs_slice with        top rs_slice, 114 structures                        V
            744,952 elements
 verdict    VIEWS CHECK PASS                                    VIEWS CHECK PASS                                    V
 =========  ==================================================  ==================================================  ======
 
 The drivers without load are the tree's dummy clock loads, the inputs
 that the block ignores (``apb_pprot``, ``apb_paddr[1:0]`` and the
-reserved ``s_axis_tuser[15:10]``) and the ``out_valid`` pins of three
-slices.
+reserved ``s_axis_tuser[15:10]``), the ``out_valid`` pins of three
+slices and one repeater of the core_clk tree (``clkbuf_repeater_6``),
+whose output net has no load.
 
 9. Known limitations
 ====================
 
 The following limitations are known.
 
-* The top is not signed off. Its open items are listed in the README and
-  in signoff/pending.
 * A pass drains its outputs after its last tile with the input held not
   ready, so it takes ``64 k + 64 q + L`` cycles and short passes with
   several outputs take well below one word per cycle.
@@ -433,7 +432,7 @@ The following limitations are known.
   solve or an APB bank write.
 * The top's root clock buffer (``clock_root``) stands beside the
   ``core_clk`` pin, and with the assumed BUFx4_R driver no pin of the
-  tree, the root buffer's input included, reads over 58.4 ps at TT
+  tree, the root buffer's input included, reads over 52.2 ps at TT
   (source TR). The chip should drive ``core_clk`` at least as strongly as
   that.
 * ``apb_pprot`` is ignored.
@@ -465,22 +464,23 @@ IR drop                                    from that power
 ==========================
 
 The figures of these notes come from the runs listed in the following
-table. The top's layout is that of e23fc40, the signed-off layout: its
-tree and route were made by the scripts of 9663f25, its ECO by those of
-5abb0bd, and its final stage by e23fc40, in the build from an empty
-folder (runs/2026-12-27-top-final-flow.rst).
+table. The top's layout is that of 2830b6a, the signed-off layout. Its
+placement is that of the build of bcfb481, and its tree and route were
+made by the scripts of 9e28314. Its ECO was made by the scripts of
+2830b6a, which include the clock repeaters of e2f1cd5, and its final
+stage by the flow at 2830b6a (runs/2026-12-29-top-clock-eco.rst).
 
 =====  ==================================================================  ========================
 Key    Run                                                                 Layout, commit
 =====  ==================================================================  ========================
-T      top's final database, DEF and grid reports (flow stages)            top, e23fc40
+T      top's final database, DEF and grid reports (flow stages)            top, 2830b6a
 S      slice's final database and DEF (flow stages)                        slice, 1a184e3
-TS     ``signoff run signoff/rs_engine.toml --record``, SIGNOFF PASS       top, e23fc40
+TS     ``signoff run signoff/rs_engine.toml --record``, SIGNOFF PASS       top, 2830b6a
 SS     ``signoff run signoff/rs_slice.toml``, SIGNOFF PASS (configuration   slice, 1a184e3
        of 7c2c4de)
-TR     ``make report-rs_engine`` on the parasitics of TS                   top, e23fc40
+TR     ``make report-rs_engine`` on the parasitics of TS                   top, 2830b6a
 SR     ``make report-rs_slice`` on the parasitics of SS                    slice, 1a184e3
-V      ``make <level>-views`` and ``make views-check`` on T and S          top e23fc40, slice
+V      ``make <level>-views`` and ``make views-check`` on T and S          top 2830b6a, slice
                                                                            1a184e3
-SDC    constraints/ and signoff/\*.limits.toml                             e23fc40
+SDC    constraints/ and signoff/\*.limits.toml                             2830b6a
 =====  ==================================================================  ========================

@@ -58,27 +58,32 @@ own run. The power at both loads is given in the following table.
 Level                   1.0 x        1.25 x        Current at 1.25 x
 ======================  ===========  ============  ==================
 slice                   25.46 mW     31.83 mW      45.5 mA
-top, slices included    134.3 mW     167.9 mW      239.8 mA
+top, slices included    133.42 mW    166.77 mW     238.2 mA
 ======================  ===========  ============  ==================
 
-These figures come from the runs of section 3, which the design
-specification's section 9.2 now quotes in place of its estimate of about
-92 mW made before the layout. The
-SRAMs of both levels draw 35.2 mW of it, close to their 34.4 mW estimate, and the
-standard cells of both levels the other 99.1 mW. The SRAM figures are
-estimates, and glitch power is left out, since the activity comes from a
-simulation without cell delays.
+These figures come from the runs of section 3, the top's from the run of
+2830b6a and the slice's from its run on the layout of 1a184e3. The design
+specification's section 9.2 quotes them in place of its estimate of about
+92 mW made before the layout. Of the top's 133.42 mW, the SRAMs of both
+levels draw 35.2 mW, close to their 34.4 mW estimate, and the standard
+cells of both levels the other 98.2 mW. The SRAM figures are estimates,
+and glitch power is left out, since the activity comes from a simulation
+without cell delays.
 
 3. Runs and method
 ==================
 
 The figures of sections 2 and 4 to 6 come from the whole sign-off runs
-listed in the following table, the top's from b9a07d5 unless fb8101a,
-cfed0cb or e23fc40 is named, ``signoff run signoff/rs_slice.toml
---record`` and ``signoff run signoff/rs_engine.toml``. Their output
-folders were checked against the layouts: the layout hash in each run's
-report.json equals that of the level's final database in the build, and
-its drop figures equal those of the run's record.
+listed in the following table, the top's from 2830b6a unless an earlier
+layout is named, ``signoff run signoff/rs_slice.toml --record`` and
+``signoff run signoff/rs_engine.toml``. Their output folders were checked
+against the layouts: the layout hash in each run's report.json equals
+that of the level's final database in the build. The drop figures of the
+runs up to e23fc40 equal those of their records, and those of 2830b6a
+equal the worst points of its voltage tables and solver logs, which
+``make ir-report`` compares. The slice's run in the same ``make signoff``
+at 2830b6a, on the unchanged layout of 1a184e3, passed with the same drop
+figures.
 
 =====  ===============================  ==============  ======================================
 Level  Layout and configuration         Verdict         Record
@@ -96,6 +101,8 @@ top    cfed0cb, build from an empty     OPEN (hold and  runs/2026-12-27-top-rout
 top    e23fc40, build from an empty     PASS            runs/2026-12-27-top-final-flow.rst,
        folder (signoff run --record                     section 4
        after make signoff)
+top    2830b6a, make signoff then       PASS            runs/2026-12-29-top-clock-eco.rst,
+       signoff run --record                             section 4
 =====  ===============================  ==============  ======================================
 
 The sign-off IR step solves each net once at the workload's power
@@ -153,16 +160,26 @@ top     VSS   cfed0cb             9.785       1.398%    12.231      1.747%    (2
 top     VDD   e23fc40             8.478       1.211%    10.597      1.514%    (208.06, 167.67)    max_length7776
 top     VSS   e23fc40             9.795       1.399%    12.244      1.749%    (207.90, 167.40)    clkbuf_3_0__f_u_solver.u_bank5
                                                                                                   .mac_clk
+top     VDD   2830b6a             7.415       1.059%    9.269       1.324%    (285.98, 57.07)     u_slice3
+top     VSS   2830b6a             8.519       1.217%    10.649      1.521%    (285.98, 178.67)    u_slice2
 ======  ====  ==================  ==========  ========  ==========  ========  ==================  ===============================
 
 Every figure of the runs of section 3 is within its level's share at
-1.25 x. The smallest margin is the top's VSS, 0.246 percentage points
-under its 2.0% (0.245 on fb8101a, 0.253 on cfed0cb, 0.251 on e23fc40).
+1.25 x. On the signed-off layouts (top 2830b6a, slice 1a184e3) the
+smallest margin is the slice's VSS, 0.466 percentage points under its
+1.0%, followed by the top's VSS at 0.479 under its 2.0%. On the earlier
+top layouts the top's VSS had the smallest margin, 0.245 percentage
+points on fb8101a, 0.246 on b9a07d5, 0.253 on cfed0cb and 0.251 on
+e23fc40.
 
 The maps of the runs of section 3 follow, each with a scale from 0 to
-its own worst drop. The top's are those of the run of e23fc40 (the
-signed-off layout). The maps of cfed0cb, which these replace, are in
-the repository's history at commit b983a5e and were not kept under other names. The top's maps of fb8101a,
+its own worst drop. The top's are those of the run of 2830b6a (the
+signed-off layout). On each rail the top's worst drop is at a slice's
+point, a single pixel inside that slice's black area, and the highest
+drop in the spine lies along its east edge beside the east bank column
+(section 5.1). The maps of e23fc40, which these replace, are in the
+repository's history at commit 6f40a5e, and those of cfed0cb at commit
+b983a5e. Neither was kept under other names. The top's maps of fb8101a,
 from before the rebuild, are kept as doc/figures/rs_engine_ir_vdd_fb8101a.png
 and rs_engine_ir_vss_fb8101a.png, and those of b9a07d5 as
 rs_engine_ir_vdd_b9a07d5.png and rs_engine_ir_vss_b9a07d5.png (each drawn
@@ -184,67 +201,96 @@ same instances there (``make ir-report`` on each: clock buffers 31.8% and
 .. figure:: figures/rs_engine_ir_vdd.png
    :width: 700
 
-   rs_engine, VDD, layout of e23fc40 (build from an empty folder, signed
-   off): worst 8.48 mV (1.211%) in the spine. The slices are the four points in the corners, and the dark
-   rectangles are the eight matrix banks.
+   rs_engine, VDD, layout of 2830b6a (signed off): worst 7.42 mV (1.059%)
+   at the point of u_slice3 in the south-east slice. The slices are the
+   four points in the corners, and the dark rectangles are the eight
+   matrix banks.
 
 .. figure:: figures/rs_engine_ir_vss.png
    :width: 700
 
-   rs_engine, VSS, layout of e23fc40: worst 9.80 mV (1.399%) at the same
-   place.
+   rs_engine, VSS, layout of 2830b6a: worst 8.52 mV (1.217%) at the point
+   of u_slice2 in the north-east slice.
 
 5. What draws the current at the worst points
 =============================================
 
 The instances within 10 um of each worst point are summed by kind in the
-following table, as shares of the window's power. The figures come from
-``make ir-report`` on the runs of section 3. A share far above the kind's
-share of the level's cell power marks what crowds there: over the level,
-clock buffers draw 21.9% of the top's cell power and 10.5% of the
-slice's, and hold buffers 7.9% and 14.3%.
+following table, as shares of the window's power. The slice's columns
+come from ``make ir-report`` on its run. On 2830b6a the top's worst
+points are slice points, whose windows hold the slice instance alone
+(section 5.1), so the top's columns give the windows around the top's
+worst point among its own cells instead. A share far above the kind's
+share of the level's cell power marks what crowds there. Over the level,
+clock buffers draw 23.8% of the top's cell power and 10.5% of the
+slice's, and hold buffers 2.1% and 14.3%.
 
 =========================  ==========  ==========  ==========  ==========
 Kind                       Slice VDD   Slice VSS   Top VDD     Top VSS
 =========================  ==========  ==========  ==========  ==========
-clock buffers              5.6%        19.9%       33.1%       36.3%
-clock gates                0           0           1.7%        1.7%
-hold buffers               38.0%       29.9%       8.4%        8.7%
-registers                  23.8%       30.2%       21.2%       21.2%
-other logic                32.5%       20.0%       35.6%       32.0%
+clock buffers              5.6%        19.9%       31.3%       31.4%
+clock gates                0           0           0.1%        0
+hold buffers               38.0%       29.9%       1.5%        1.7%
+registers                  23.8%       30.2%       28.3%       34.4%
+other logic                32.5%       20.0%       38.8%       32.6%
 SRAMs and slices           0           0           0           0
-window power               1.458 mW    0.733 mW    0.755 mW    0.746 mW
-instances                  1,598       735         1,101       1,095
-row density / level mean   1.92        1.84        1.84        1.87
+window power               1.458 mW    0.733 mW    0.565 mW    0.586 mW
+instances                  1,598       735         887         607
+row density / level mean   1.92        1.84        1.45        2.01
 =========================  ==========  ==========  ==========  ==========
 
 5.1 Top
 -------
 
-Both worst points of the top lie in the spine just east of the upper end
-of the east bank column, 15.7 um from bank 7's supply point, at the same
-place as before the clock-tree rebuild. They sit on a cluster of clock
-buffers: five (VDD window) or six (VSS window) BUFx12 of the tree of the
-solver's bank-5 multipliers (``clkbuf_*_u_solver.u_bank5.mac_clk``, 10.3
-to 14.6 uW each), the tree's long-wire buffer ``max_length7776``
-(BUFx16f, 22.2 uW), the ECO's split buffer ``clock_split_602`` (16.3 uW)
-and the two delay buffers of ``core_clk``. The register tree's
-``clkbuf_2_1__f_core_clk_regs``, the largest in fb8101a's window, is
-gone from it. The 46 and 47 clock buffers are about 4% of the windows'
-instances and draw 33 to 36% of their power, and the windows' rows draw
-1.84 to 1.87 times the top's mean density. The nearest M9 pin shape is
-28.0 um away for VDD and 11.8 um for VSS.
+Both worst points of the top lie at slice points on the east side. The
+worst VDD drop is at the point of u_slice3, 4.4 um from the nearest M9
+VDD pin shape, and the worst VSS drop at the point of u_slice2, 31.8 um
+from the nearest M9 VSS pin shape. A slice is one point in the top's
+voltage table, where its 25.46 mW is drawn from the top's grid, so each
+window holds that instance alone and shows nothing of the cells around
+it. The slices draw 101.8 mW of the top's 133.42 mW, and the top's drop
+at the four slice points is 6.65 to 7.42 mV on VDD and 5.95 to 8.52 mV on
+VSS. The worst slice points are the same as on e23fc40, at 1.324% (VDD)
+and 1.521% (VSS) at 1.25 x (section 6).
 
-Most of the top's drop is common to its east half and not local to the
-cluster. The top's drop at the slices' points is 6.65 to 7.42 mV on VDD
-and 5.95 to 8.52 mV on VSS, and at the next VDD hot spot, 39 um south in
-the spine, 7.08 mV. The slices draw 101.8 mW of the 134.3 mW. The worst
-point stands about 1.1 mV (VDD) and 1.3 mV (VSS) above the worst slice
-point. A fix of the top's worst point has two levers: spread the spine's
-clock buffers beyond the 10 um window, which the rebuild's padding did
-not do, or lower the grid's resistance from the bumps to the slices,
-whose M8 and M9 straps are already at the widest that the rule deck
-allows.
+What changed is the spine. On e23fc40 both worst points lay in the spine
+just east of the upper end of the east bank column, at 8.48 mV (VDD) and
+9.80 mV (VSS), on a cluster of the bank-5 multiplier tree's buffers with
+the tree's long-wire buffer ``max_length7776`` and the ECO's split buffer
+``clock_split_602``. Neither of those two buffers is in the layout of
+2830b6a, and the drop at that place is now 6.84 mV on VDD and 5.70 mV on
+VSS.
+
+The top's worst points among its own cells were found in the run's
+voltage tables by leaving out the points of the slices and SRAMs and
+taking the largest remaining drop. They are also the spine entries of
+the next hot spots that ``make ir-report`` lists. Their windows were
+summed from the same run's outputs with the functions of
+scripts/ir_report.py, with its 10 um radius, kinds and row area, in a
+reading that ``make ir-report`` itself does not make.
+
+On VDD the top's own worst is ``clkbuf_3_2_0_u_solver.u_bank5.mac_clk``
+at (207.90, 167.13), 6.841 mV (0.977%, 1.222% at 1.25 x), at the place
+of e23fc40's worst point. Its window holds the seven BUFx12 of the bank-5
+multiplier tree (9.9 to 15.2 uW each), the two delay buffers of
+``core_clk`` and two of its leaf buffers. The nearest M9 VDD pin shape is
+27.8 um away.
+
+On VSS the top's own worst is ``clock_balance_44`` at (207.79, 122.58),
+6.871 mV (0.982%, 1.227% at 1.25 x), 45 um south of the VDD point on
+the spine's east edge, beside the east bank column. Its window holds the
+east slice branch buffer ``slice_clock_east`` (BUFx24, 27.5 uW), the
+clock repeaters ``clkbuf_repeater_3`` and ``clkbuf_repeater_7`` (13.1 uW
+each), leaf buffers of the ingress ``r2_clk`` and ``r3_clk`` trees and of
+``core_clk_regs``, and delay buffers of the tree balance. The nearest M9
+VSS pin shape is 24.5 um away.
+
+These points stand 0.57 mV (VDD) and 1.65 mV (VSS) below the top's worst
+slice point. The top needs no fix, since its worst points are 0.676
+(VDD) and 0.479 (VSS) percentage points under its 2.0% share at 1.25 x.
+A lower drop at the slice points would need a lower grid resistance from
+the bumps to the slices, and the M8 and M9 straps are already at the
+widest that the rule deck allows (section 7).
 
 5.2 Slice
 ---------
@@ -274,29 +320,35 @@ since the banks draw through their own M4 and M5 connections
 ====================
 
 The slice's own drop adds to the top's drop at the slice. The sum at
-1.25 x is given in the following table in two forms. The first adds the
-two levels' worst points, which lie in different places, and so bounds
+1.25 x is given in the following table in two forms for each of the top's
+layouts, with the slice on the layout of 1a184e3. The first adds the two
+levels' worst points, which may lie in different places, and so bounds
 the sum. The second adds the slice's worst to the top's drop at the point
 of the slice instance where the top's drop is largest.
 
-====  ==========  ==========  ===========  ====================  ===========  =======
-Rail  Top worst   Slice       Sum of       Top at slice          Sum at       Limit
-                  worst       worsts                             slice
-====  ==========  ==========  ===========  ====================  ===========  =======
-VDD   1.524%      0.508%      2.032%       1.324% (u_slice3)     1.832%       3.0%
-VSS   1.754%      0.534%      2.288%       1.521% (u_slice2)     2.055%       3.0%
-====  ==========  ==========  ===========  ====================  ===========  =======
+====  ========  ==========  ==========  ===========  ====================  ===========  =======
+Rail  Top       Top worst   Slice       Sum of       Top at slice          Sum at       Limit
+      layout                worst       worsts                             slice
+====  ========  ==========  ==========  ===========  ====================  ===========  =======
+VDD   b9a07d5   1.524%      0.508%      2.032%       1.324% (u_slice3)     1.832%       3.0%
+VSS   b9a07d5   1.754%      0.534%      2.288%       1.521% (u_slice2)     2.055%       3.0%
+VDD   cfed0cb   1.512%      0.508%      2.020%       1.324% (u_slice3)     1.832%       3.0%
+VSS   cfed0cb   1.747%      0.534%      2.281%       1.521% (u_slice2)     2.055%       3.0%
+VDD   e23fc40   1.514%      0.508%      2.022%       1.324% (u_slice3)     1.832%       3.0%
+VSS   e23fc40   1.749%      0.534%      2.283%       1.521% (u_slice2)     2.055%       3.0%
+VDD   2830b6a   1.324%      0.508%      1.832%       1.324% (u_slice3)     1.832%       3.0%
+VSS   2830b6a   1.521%      0.534%      2.055%       1.521% (u_slice2)     2.055%       3.0%
+====  ========  ==========  ==========  ===========  ====================  ===========  =======
 
-The sums come from the runs of section 3 (top on the layout of b9a07d5,
-slice on the layout of 1a184e3). With the top's run of cfed0cb they are
-2.020% (VDD) and 2.281% (VSS) for the worsts, and 1.832% (u_slice3) and
-2.055% (u_slice2) at the slice, and with that of e23fc40 2.022% (VDD) and
-2.283% (VSS) for the worsts, and 1.832% (u_slice3) and 2.055% (u_slice2)
-at the slice. No flat IR analysis of the top with the
-slices' grids was made. In the slice's run its 21 M6 pins are ideal
-supplies, while in the top's run the slice's 25.46 mW is drawn from the
-top's grid at the slice's supply nodes (spread evenly over them, as the
-solver's source reads), so the sum is an estimate.
+On the signed-off layout of 2830b6a the top's worst point on each rail is
+at a slice, so both forms give the same sums, 1.832% on VDD and 2.055% on
+VSS. They are 1.168 and 0.945 percentage points under the 3.0% limit.
+
+No flat IR analysis of the top with the slices' grids was made. In the
+slice's run its 21 M6 pins are ideal supplies, while in the top's run the
+slice's 25.46 mW is drawn from the top's grid at the slice's supply nodes
+(spread evenly over them, as the solver's source reads), so the sum is an
+estimate.
 
 7. History of hot-spot fixes
 ============================
@@ -334,9 +386,13 @@ build from an empty folder: layout     134.2 mW  1.210%          1.398%         
 of cfed0cb, whole run,                           (8.47 mV)       (9.79 mV)       (207.90, 167.40)
 runs/2026-12-27-top-route-retry.rst,
 section 2
-signed-off layout of e23fc40, whole    134.4 mW  1.211%          1.399%          (208.06, 167.67) and
-run,                                             (8.48 mV)       (9.80 mV)       (207.90, 167.40)
+release 1.0: layout of e23fc40,        134.4 mW  1.211%          1.399%          (208.06, 167.67) and
+whole run,                                       (8.48 mV)       (9.80 mV)       (207.90, 167.40)
 runs/2026-12-27-top-final-flow.rst,
+section 4
+signed-off layout of 2830b6a, whole    133.4 mW  1.059%          1.217%          VDD at u_slice3 (286.0,
+run,                                             (7.42 mV)       (8.52 mV)       57.1), VSS at u_slice2
+runs/2026-12-29-top-clock-eco.rst,                                               (286.0, 178.7)
 section 4
 =====================================  ========  ==============  ==============  ===========================
 

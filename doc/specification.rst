@@ -744,11 +744,11 @@ therefore reads a view of that Liberty built without power groups
 arc kept. Each SRAM then counts its estimate and the switching of its pin
 nets, about 0.04 mW: the IR step's instance powers are 1.84 mW for each
 64x256 and 0.71 to 0.74 mW for each 128x64. Sign-off's power run on the
-top's signed-off layout of e23fc40, at TT over the virus interval, gave
-134.4 mW for the whole engine, the slices counted by their own run
-(25.46 mW each, layout of 1a184e3; runs/2026-12-27-top-final-flow.rst). At 1.25 times that power the engine draws 240 mA from
-0.7 V. An estimate of about 92 mW made before the layout is superseded by
-these figures.
+top's signed-off layout of 2830b6a, at TT over the virus interval, gave
+133.4 mW for the whole engine, the slices counted by their own run
+(25.46 mW each, layout of 1a184e3; runs/2026-12-29-top-clock-eco.rst).
+At 1.25 times that power the engine draws 238 mA from 0.7 V. An estimate
+of about 92 mW made before the layout is superseded by these figures.
 
 9.3 Power virus
 ---------------

@@ -78,6 +78,13 @@ rs_engine   f6ba884    route     +17.6   0            -3.7       0           0  
 rs_engine   f6ba884    eco       +20.6   0            +6.0       --          0       --         2026-12-28-top-tree-levels.rst
 rs_engine   bcfb481    route     -24.8   -507.8       -14.0      --          0       --         2026-12-28-fill-rule-layout.rst
 rs_engine   bcfb481    signoff   +21.1   0            +7.7       --          0       9,244      2026-12-28-fill-rule-layout.rst
+rs_engine   9e28314    cts       +19.1   0            +0.8       --          --      9,109      2026-12-29-top-clock-eco.rst
+rs_engine   9e28314    route     +15.8   0            -6.2       0           0       --         2026-12-29-top-clock-eco.rst
+rs_engine   e2f1cd5    eco       -24.5   -338.1       -5.1       --          0       --         2026-12-29-top-clock-eco.rst
+rs_engine   2830b6a    eco       -4.2    -6.5         +8.6       --          0       --         2026-12-29-top-clock-eco.rst
+rs_engine   2830b6a    final     +21.3   0            +8.6       --          --      9,236      2026-12-29-top-clock-eco.rst
+rs_slice    2830b6a    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-29-top-clock-eco.rst
+rs_engine   2830b6a    signoff   +21.3   0            +8.4       --          0       9,236      2026-12-29-top-clock-eco.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

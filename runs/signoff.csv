@@ -6,19 +6,19 @@ rs_engine,bench_tile_cycles,64
 rs_engine,bench_virus_end_ns,62636
 rs_engine,bench_virus_start_ns,61136
 rs_engine,bench_words_per_cycle,0.9924
-rs_engine,cell_area_um2,9378.53
+rs_engine,cell_area_um2,9236.28
 rs_engine,core_area_um2,81893.9
 rs_engine,die_area_um2,83160.7
 rs_engine,excepted_endpoints,1256
 rs_engine,exceptions,14
-rs_engine,hold_slack_ns,0.00986
+rs_engine,hold_slack_ns,0.008438
 rs_engine,max_delays_ns,0.937
 rs_engine,period_ns,0.937
-rs_engine,power_mw,134.413
-rs_engine,setup_slack_ns,0.024676
-rs_engine,synth_cells,46732
-rs_engine,timed_endpoints,56176
-rs_engine,wire_length_um,617316
+rs_engine,power_mw,133.417
+rs_engine,setup_slack_ns,0.021318
+rs_engine,synth_cells,46753
+rs_engine,timed_endpoints,56180
+rs_engine,wire_length_um,597920
 rs_slice,bench_pass_latency,12
 rs_slice,bench_r7_pass_cycles,908
 rs_slice,bench_solve_cycles,2272
