@@ -281,7 +281,17 @@ One flaw was found after the run, in the views' read-back, which lists
 483 drivers without load: the BUFx12 ``clkbuf_repeater_6`` drives
 nothing, and ``clkbuf_repeater_5`` drives only it. Both come from the
 tree stage's long-wire repeaters (the chain for two loads of
-``clknet_2_1__leaf_core_clk_regs``, 109 um away) and are already without
-load in ``5_cts.odb``, so a later step of the tree stage moved the two
-loads and left the chain; which step was not traced. They cost two cells
-and their clock power, and no check fails on them.
+``clknet_2_1__leaf_core_clk_regs``, 109 um away). The tree stage's saved
+databases show where the loads went:
+
+.. code-block:: text
+
+   5_cts_wires.odb  clkbuf_repeater_6_net  u_solver.u_bank0.u_sram.u_macro_clkbuf/A
+                                           u_solver.u_bank4.u_sram.u_macro_clkbuf/A
+   5_cts.odb        clkbuf_repeater_6_net  (no load)
+
+So the stage's last phase, in which ``hang_banks`` (flow/cts_balance.tcl)
+moves each bank's clock buffer to the net that clocks the bank ahead of
+the registers' mean, moved both buffers and left the chain that had
+driven them. The step does not remove a driver whose net it empties.
+They cost two cells and their clock power, and no check fails on them.

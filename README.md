@@ -190,9 +190,11 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   code (flow/eco.tcl and flow/final_route.tcl).
 - Two BUFx12 of the top's core_clk tree serve no load: `clkbuf_repeater_6`
   drives nothing and `clkbuf_repeater_5` drives only it. The tree stage's
-  long-wire repeaters built them as a chain to two loads, and a later
-  step of the same stage moved those loads; which step was not traced
-  (runs/2026-12-29-top-clock-eco.rst, section 4). No check fails on them.
+  long-wire repeaters built them as a chain to the clock buffers of
+  matrix banks 0 and 4, and the stage's bank step (`hang_banks` in
+  flow/cts_balance.tcl) then moved both buffers to earlier nets and left
+  the chain in place (runs/2026-12-29-top-clock-eco.rst, section 4). No
+  check fails on them.
 - The top's worst IR drop now lies at the slices' supply points, where
   the slices' 25.46 mW each is drawn from the top's grid
   (doc/power_integrity.rst).
