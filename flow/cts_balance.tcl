@@ -225,6 +225,33 @@ proc balance_times {items name} {
   }
 }
 
+# A bank's move can leave the buffers that drove its old net without load.
+# They are removed, and so is each driver above that the removal empties.
+proc remove_unloaded_buffers {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set upper [[$inst findITerm A] getNet]
+    utl::info FLW 359 "[$inst getName] left without load by a bank move, removed."
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 # Each bank's clock buffer takes its input from the ungated clock net whose
 # driver lies within reach of it and whose arrival comes nearest below the
 # aim less two stages, so that the bank is clocked the given offset from
@@ -234,6 +261,7 @@ proc hang_banks {buffers mean offset reach stage_delay master skip} {
   set block  [ord::get_db_block]
   set aim    [expr {$mean + $offset}]
   set moved  0
+  set left   {}
   set nets   {}
   set todo   [list [[$block findBTerm core_clk] getNet]]
   while {[llength $todo] > 0} {
@@ -279,6 +307,7 @@ proc hang_banks {buffers mean offset reach stage_delay master skip} {
     if {$best eq "" || $best eq [$input getNet]} {
       continue
     }
+    lappend left [[$input getNet] getName]
     $input disconnect
     $input connect $best
     incr moved
@@ -296,6 +325,17 @@ proc hang_banks {buffers mean offset reach stage_delay master skip} {
     }
     utl::info FLW 358 [format "%s from %s, bank at %.1f ps against %.1f ps, %d delay stages." \
       $name [$best getName] $arrival $aim $stages]
+  }
+
+  # The nets are destroyed only now, since the search above walks them.
+  foreach name [lsort -unique $left] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_unloaded_buffers $net
+    }
+  }
+  if {[llength $left] > 0} {
+    estimate_parasitics -placement
   }
   return $moved
 }
