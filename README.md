@@ -23,10 +23,15 @@ the slice's own layout is doc/figures/rs_slice_7_final.png.*
 **The signed-off layout is that of commit 2830b6a**, at both levels:
 `SIGNOFF PASS rs_slice` (29 passed) and `SIGNOFF PASS rs_engine` (29
 passed), and the same under the release bars (`signoff run
-signoff/<level>.toml --release`). The commit that states it is the one
-that carries this README. Against 2830b6a it changes only documents,
-`signoff/pending`, `runs/`, the pictures in doc/figures and the retired
-scripts in flow/retired, which no stage reads.
+signoff/<level>.toml --release`), and `git checkout 2830b6a && make
+signoff` rebuilds it. Since 2830b6a the flow has changed once, in the
+top's tree stage (5249ede), which now removes the two clock buffers that
+it left without load in that layout (see the weaknesses below). No
+layout with that change is signed off yet, so `make signoff` at this
+commit builds a top other than the signed-off one. Every other change
+since 2830b6a is to documents, `signoff/pending`, `runs/`, the pictures
+in doc/figures and the retired scripts in flow/retired, which no stage
+reads.
 
 The RTL is frozen at commit 4412629 (doc/specification.rst, section 13)
 and holds two changes since, each entered with its reason in that
@@ -194,7 +199,9 @@ multipliers account for it (runs/2026-12-25-synthesis-sizing.rst).
   matrix banks 0 and 4, and the stage's bank step (`hang_banks` in
   flow/cts_balance.tcl) then moved both buffers to earlier nets and left
   the chain in place (runs/2026-12-29-top-clock-eco.rst, section 4). No
-  check fails on them.
+  check fails on them. The tree stage of 5249ede removes them (both, in
+  a probe of the stage's last session on the same tree), and is not yet
+  in a signed-off layout.
 - The top's worst IR drop now lies at the slices' supply points, where
   the slices' 25.46 mW each is drawn from the top's grid
   (doc/power_integrity.rst).
