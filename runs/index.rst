@@ -85,6 +85,10 @@ rs_engine   2830b6a    eco       -4.2    -6.5         +8.6       --          0  
 rs_engine   2830b6a    final     +21.3   0            +8.6       --          --      9,236      2026-12-29-top-clock-eco.rst
 rs_slice    2830b6a    signoff   +16.1   0            +4.2       --          0       3,702      2026-12-29-top-clock-eco.rst
 rs_engine   2830b6a    signoff   +21.3   0            +8.4       --          0       9,236      2026-12-29-top-clock-eco.rst
+rs_engine   5249ede    cts       +19.6   0            +0.8       --          --      9,107      2026-12-29-top-tree-unloaded.rst
+rs_engine   5249ede    route     +9.3    0            -4.8       0           0       --         2026-12-29-top-tree-unloaded.rst
+rs_engine   5249ede    eco       -34.0   -1,952.1     +6.9       --          0       --         2026-12-29-top-tree-unloaded.rst
+rs_engine   5249ede    final     +36.5   0            +7.1       --          --      --         2026-12-29-top-tree-unloaded.rst
 ==========  =========  ========  ======  ===========  =========  ==========  ======  =========  ===========================================
 
 Area is standard-cell area without macros. The first top placement ran on

@@ -119,6 +119,12 @@ Open:
   up to about 3.8 hours for the flow of both levels, and sign-off with
   the own checks took about 50 minutes more; the top's route (4,277 s) and
   ECO (4,421 s) are most of it.
+- A layout at 5249ede (the tree stage without the unloaded buffers) was
+  built from 2830b6a's placement and read `SIGNOFF PASS rs_engine` (setup
+  +36.5 ps at SS, hold +7.3 ps), but its ECO left two read-ahead buffer
+  clock pins at 61.3 ps at SS, over the own final report's 60 ps bar, and
+  its own checks did not finish (runs/2026-12-29-top-tree-unloaded.rst).
+  It is not signed off.
 - The items under "Open items and known weaknesses" below.
 
 The static IR drop of the sign-off runs is recorded in
